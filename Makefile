@@ -1,0 +1,13 @@
+# Shaoguan-RRP build
+
+BUILD ?= build
+THREADS ?= 4
+LEVELS := rrp_lane rrp_learner rrp_top
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+include mk/model.mk
+include mk/sim.mk
+include mk/flow.mk
