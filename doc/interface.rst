@@ -451,7 +451,8 @@ Lane registers (stops 0 to 3)
      - bits 1:0 table (0 VLAN, 1 flood, 2 station replica), bit 8 write
 
 Counters are 32 bits, wrap, and are cleared by a core reset. A write to a
-read-only register is ignored and answered as done. A write to ``TBL_CMD``
+read-only register is ignored and answered as done, and a read of
+``TBL_CMD`` returns 0. A write to ``TBL_CMD``
 performs one table access, and its response returns when the access is
 complete. A read access loads ``TBL_DATA_LO`` and ``TBL_DATA_HI``.
 
@@ -474,6 +475,9 @@ complete. A read access loads ``TBL_DATA_LO`` and ``TBL_DATA_HI``.
      - ``{set, way}`` (bits 11:4 set, bits 3:0 way)
      - 64-bit station entry
      - read only; a write gets an error response
+
+The flood table ignores ``TBL_INDEX`` bits 11:8, and a station read of a
+way at or above ``WAYS`` returns zeros.
 
 A station entry holds ``mac`` in bits 47:0, ``fid`` in 55:48, ``port`` in
 61:56, ``static`` in bit 62 and ``valid`` in bit 63. An invalid entry reads
