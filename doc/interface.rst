@@ -234,13 +234,18 @@ time:
 - An address that the stop does not decode gives an error response.
 
 A response keeps the request's ``write``, ``stop``, ``tag`` and ``addr``. A
-write response carries ``data`` 0. Responses and other flits pass every
+write response, an error response and a busy response carry ``data`` 0. Responses and other flits pass every
 stop unchanged. The ring user must leave empty flits for responses to
 return in. Software sees the order of responses per stop as the order of
 its requests, because each stop holds only one.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
+
+The core reset acts on the partitions and on ``dscN_ready`` within two
+cycles of ``rst_n`` falling, and a ring reset on the stops within two
+``ring_clk`` cycles. A response that is complete may still leave its stop
+in the few ring cycles before the core reset reaches the ring side.
 
 A core reset drops every request that a stop holds, and the stop answers
 nothing for it. Flits keep moving, and a later request gets an error
