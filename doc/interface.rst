@@ -230,7 +230,8 @@ time:
   is not carried out. Software sends it again.
 - While the core is in reset or any partition has not raised ``init_done``,
   a stop turns a request into an error response (``status`` 1) in the same
-  flit.
+  flit. The stop sees ``init_done`` through a synchronizer, so errors go on
+  for up to four ``ring_clk`` cycles after it rises.
 - An address that the stop does not decode gives an error response.
 
 A response keeps the request's ``write``, ``stop``, ``tag`` and ``addr``. A
@@ -656,7 +657,8 @@ Aging and flushes
 An aging sweep starts every ``AGE_PERIOD`` slots while ``aging_en`` is 1. A
 sweep or a flush walks every master row, one row a maintenance slot: 2,048
 slots at 16 ways (6.1 us), and at most 4,096 slots (12.3 us) under full
-learning load. For each entry of the row:
+learning load, plus one slot for each ring table access to the learner made
+meanwhile. For each entry of the row:
 
 - sweep: valid and hit becomes valid; valid becomes invalid and the entry
   is cleared (``CNT_AGED``);

@@ -1,0 +1,879 @@
+Shaoguan-RRP specification
+==========================
+
+Shaoguan-RRP is the reflective-relay bridge port stage of a top-of-rack switch
+chip, built in ASAP7 for a 1.0 GHz core clock. It serves four 200G server
+ports. Each port hands a header descriptor to a lane of its own, which maps
+the VLAN, looks up the destination and source addresses in its copy of the
+station table and returns a forwarding result toward the traffic manager.
+Source misses and station moves go to a single learner, which owns the master
+station table and writes every change into the four lane copies. The block
+also carries the ingress block's 1,088-bit packet bus from its west edge to
+its east edge in three cycles, and serves a register ring.
+
+What is seen at the ports and through the registers is given in the
+Shaoguan-RRP interface, and this note does not repeat it. The learner's table
+protocol, as it was model-checked, is described in the Learner table protocol
+note.
+
+Levels and partitions
+---------------------
+
+The design has three levels. The lane is hardened once and placed four times,
+the learner is hardened once, and the top holds the rest and is routed over
+the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances in the top
+     - cells (estimate)
+     - macros at 16 ways
+   * - ``rrp_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000 each
+     - 11 each
+   * - ``rrp_learner``
+     - ``u_learner``
+     - 18,000
+     - 11
+   * - ``rrp_top``
+     - 
+     - 11,000
+     - none
+   * - total
+     - 
+     - 109,000
+     - 55
+
+A lane has two VLAN SRAMs, one flood SRAM and ``WAYS/2`` station SRAMs. The
+learner has ``WAYS/2`` master SRAMs, the age macro and two event queue macros.
+The top has the packet bus stages, the descriptor registers, the result merge,
+the queue-depth fan-out, the ring stops and the reset unit.
+
+Ways
+~~~~
+
+``WAYS`` (in the package) sets the number of station ways. We plan for 16,
+and any even value from 12 to 20 is accepted. Each station SRAM holds two
+ways, and the station and master tables take ``WAYS/2`` macros each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAYS``
+     - station SRAMs a lane
+     - master SRAMs
+     - age macros
+     - macros in all
+   * - 12
+     - 6
+     - 6
+     - 1
+     - 45
+   * - 14
+     - 7
+     - 7
+     - 1
+     - 50
+   * - 16
+     - 8
+     - 8
+     - 1
+     - 55
+   * - 18
+     - 9
+     - 9
+     - 2
+     - 61
+   * - 20
+     - 10
+     - 10
+     - 2
+     - 66
+
+Above 16 ways three things change:
+
+- Two columns of four station SRAMs fill the partition height, so a fifth
+  row needs a third station column in every lane and in the learner, and a
+  wider outline (about 17 um a partition, 84 um in all).
+- One age macro holds 4,096 codes (16 ways of 256 sets), and more ways need
+  a second one.
+- The way and row fields of the learn event, the replica row write and the
+  table index are sized for 16 ways, and need one more bit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``shift`` period
+     - reaches
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - the partitions, the top's core logic and the SRAMs
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - the ring side of the six ring stops
+
+The two clocks are asynchronous to each other. In ``shift`` mode
+``scan_en`` and ``test_mode`` are both 1 and both clocks run at 10 ns. No
+scan chain crosses between the clocks, and shift timing needs no relation
+between them.
+
+Crossings
+~~~~~~~~~
+
+The partitions see only ``clk``. All crossings between the two clocks sit in
+the top's south strip, in two places:
+
+- The six ring stops. A stop passes a request to the core side with a
+  four-phase handshake whose request and acknowledge each cross through a
+  two-flop synchronizer. The request data is held from before the request is
+  raised until the acknowledge is seen, and the response data comes back the
+  same way.
+- The reset unit, which holds the reset synchronizers and the two-flop
+  synchronizers that carry each domain's reset or ready state to the other.
+
+Synchronizers are used only through ``rrp_sync`` and ``rrp_reset_sync``. The
+held data is not synchronized. Its paths are bounded in the constraints to
+one ``clk`` period. It has then settled before the synchronized request or
+acknowledge can be seen.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each partition's clock tree is built to a stated insertion delay from its
+``clk`` pin to its registers. The top's tree delivers ``clk`` to each
+partition's pin that much earlier than to the top's registers. Registers on
+both sides of a boundary are then clocked together. SRAM clock pins are sinks
+of the same tree as the registers, with no branch of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - target at the slow corner
+     - measured
+   * - ``rrp_lane``
+     - 200 ps
+     - no layout run yet
+   * - ``rrp_learner``
+     - 200 ps
+     - no layout run yet
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each one has a
+synchronizer in every clock domain that it reaches, and all of them sit in
+the reset unit. In its own domain a reset passes through ``rrp_reset_sync``.
+It reaches the other domain as a level through a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - on ``clk``
+     - on ``ring_clk``
+   * - ``rst_n``
+     - reset synchronizer, then the distribution registers to the top's
+       logic and the partitions
+     - the core's ready level, which is low from the core reset until all
+       ``init_done`` are high. The ring side of each stop drops the request
+       it holds and answers new ones with an error.
+   * - ``ring_rst_n``
+     - the ring side's reset level. The core side of each stop drops a
+       request that it has not answered.
+     - reset synchronizer, then the ring side of each stop and the flits in
+       it
+
+Flops that need a reset take it synchronously, and only the stages of
+``rrp_reset_sync`` use an asynchronous one. The core reset reaches each
+partition through the same number of registers as it reaches the top's
+logic. All partitions and the top leave reset in the same cycle and in the
+same slot. The slot counter that drives ``slot_sync`` restarts with them.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+The interface gives the minimum length of each reset (section Core reset and
+table clear). 16 ns is four ``ring_clk`` cycles and sixteen ``clk`` cycles,
+and it covers the following with margin:
+
+- A reset synchronizer asserts at once and releases two edges after the
+  reset ends, so each flop behind it sees at least two edges in reset.
+- The other domain sees a ring reset within one ``ring_clk`` edge and two
+  ``clk`` edges (about 7 ns), well before a 16 ns reset ends. The ring side
+  sees a core reset through the ready level, which stays low for the whole
+  table clear.
+- A core pipeline is emptied in one edge, because its valid bits take the
+  reset and its wide data registers need none.
+- The four-phase handshake raises a new request only after the acknowledge
+  has fallen. A stop therefore recovers when one side alone is reset, and
+  needs no minimum of its own.
+
+Both clocks must run during the reset, because every reset is synchronous
+once it leaves its synchronizer.
+
+Table clear and ``init_done``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs keep their contents through reset. When the core reset ends, each
+lane clears its VLAN, station and flood tables and the learner clears its
+master and age tables, with all macros writing zeros at one row a cycle. The
+256 rows take 256 cycles (the age macro's 128 rows finish earlier). The event
+queue needs no clear, because its pointers are reset. Each partition then
+raises ``init_done``, and since they left reset together, all rise in the same
+cycle. The top holds ``dscN_ready`` low, and the stops answer requests for
+core registers with an error, until it has seen all five. The ring side sees
+the combined level through its synchronizer, two or three ``ring_clk`` cycles
+after the core does.
+
+What each reset does alone is given in the interface (sections Core reset
+alone, Ring reset alone and Core reset and table clear). In short, the core
+reset clears the core logic and the tables and leaves the ring and the packet
+bus running, and the ring reset clears the stops and their flits and leaves
+lookups and learning running. The packet bus registers have no reset.
+
+Lane pipeline
+-------------
+
+The top's slot counter divides time into slots of three cycles, and the
+partitions follow it through ``slot_sync``. A lane's slot starts (phase 0) in
+the cycle in which its registered copy of ``slot_sync`` is high, and a lane
+takes at most one descriptor a slot, 333 M descriptors a second. That covers
+200G of 64-byte frames, which is about 298 M frames a second with preamble
+and gap.
+
+The table counts from the transfer at the top port (cycle T). Each row gives
+the register that holds the frame's data during the cycle and the work done
+in it, and the result of that work is registered at the end of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - held in
+     - work
+   * - T
+     - top port
+     - 
+     - transfer (``dscN_valid`` and ``dscN_ready`` high)
+   * - T+1
+     - top west column
+     - west descriptor register
+     - one cycle of wire to the lane
+   * - T+2
+     - L1, phase 0
+     - lane input register
+     - VLAN SRAM read at the ``vid`` row
+   * - T+3
+     - L2, phase 1
+     - VLAN read data
+     - ``fid`` and flood group registered
+   * - T+4
+     - L3, phase 2
+     - ``fid`` and group
+     - station read for the DA (address is the set hash), flood SRAM read
+   * - T+5
+     - L4, phase 0
+     - DA read data
+     - DA compare registered beside the SRAMs, station read for the SA
+   * - T+6
+     - L5, phase 1
+     - DA hit and port, SA read data
+     - SA compare registered, DA decision and hairpin admission into the
+       result register, station write cycle
+   * - T+7
+     - L6, phase 2
+     - result register, SA hit
+     - learn event registered, one cycle of wire to the top
+   * - T+8
+     - top east column
+     - merge input register
+     - merge selects ``res0`` and ``res1``
+   * - T+9
+     - top east column
+     - merge output register
+     - result valid at the port
+
+The result leaves nine cycles after the transfer, against the specification's
+limit of eleven. We keep the two spare cycles for timing fixes.
+
+SRAM use in a slot
+~~~~~~~~~~~~~~~~~~
+
+Each station SRAM is used in all three cycles of a slot: the DA read of one
+descriptor, the SA read of the one before it, and the replica write cycle.
+The VLAN and flood SRAMs are read once a slot, and ring table accesses use
+their other two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - phase 0
+     - phase 1
+     - phase 2
+   * - VLAN
+     - lookup read
+     - ring access
+     - ring access
+   * - station
+     - SA read
+     - replica write
+     - DA read
+   * - flood
+     - ring access
+     - ring access
+     - lookup read
+
+A ring write of one VLAN entry is a read-modify-write of its row in the free
+phases, because the macro has no write mask. A ring read of a station replica
+entry takes phase 1 of a slot in which no replica row is written. It waits
+while the learner writes a row in every slot, which happens during a walk of
+the table or under sustained learning of new stations.
+
+The learner sends a replica row in its phase 2 through ``rpl_west`` and
+``rpl_east``. Lanes 0 and 1 write it in the phase 1 in which it arrives, and
+lanes 2 and 3 hold it for one cycle until theirs.
+
+Lanes 2 and 3
+~~~~~~~~~~~~~
+
+The top sends ``slot_sync`` to lanes 2 and 3 one cycle after lanes 0 and 1,
+so their whole schedule runs one cycle later. At most two results reach the
+merge in a cycle and at most two learn events reach the learner, and a result
+never waits for a free output slot.
+
+Learner
+-------
+
+The learner follows the same slot as lanes 0 and 1 and carries out one
+operation a slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - work
+   * - 0
+     - read the set's row in all master SRAMs and the set's age row
+   * - 1
+     - compare the ways and decide the change, registered
+   * - 2
+     - write the changed master row and its age codes (masked), send the row
+       to the lanes
+
+A read in phase 0 follows the previous slot's write, and two operations on one
+set need no bypass. The operation is an event from the queue or a maintenance
+step (ring table access, flush step or aging step, in that order). When both
+kinds wait they alternate. The learn streams have no ready, and they are
+absorbed by a holding register for each lane and the 32-entry queue behind a
+round-robin arbiter, as the interface describes (section Learning).
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - events, no maintenance waiting
+     - one a 3 ns slot
+     - 333 M/s
+   * - events, guaranteed
+     - one slot in two
+     - 166 M/s
+   * - walk of the table, idle
+     - 256 sets x 8 rows, one row a slot
+     - 2,048 slots, 6.1 us
+   * - walk of the table, full learning load
+     - every other slot
+     - 4,096 slots, 12.3 us
+
+A learner ring table access comes first among maintenance steps, and each
+one adds a slot to a running walk. A walk is either an aging sweep or a flush,
+and changes at most one master row a slot.
+
+Refresh
+~~~~~~~
+
+Refreshes never enter the queue. A refresh is a read-modify-write of one age
+code, made in the cycles that the slot leaves free on the age macro's two
+ports (reads outside phase 0, writes outside phase 2). The write is masked to
+the entry's two bits. The outcomes, including when a refresh is dropped, are
+in the interface (section Learning).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - use
+     - at 16 ways
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - VLAN table, station replicas, master table
+     - 48
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - flood table
+     - 4
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - age codes (two ports, bit mask)
+     - 1
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - event queue (two ports, bit mask)
+     - 2
+
+Sizes are taken from the kit's LEF files. The SRAMs come with typical timing
+views only. Figures that rest on their timing are estimates.
+
+Row layouts
+~~~~~~~~~~~
+
+The entry formats are in the interface (sections Lane tables and Partition
+ports). The tables are laid out in their macros as follows:
+
+- VLAN. Eight 16-bit entries a row, 512 rows over the two macros. ``vid``
+  bit 11 selects the macro, bits 10:3 the row and bits 2:0 the entry, which
+  sits in row bits 16k+15:16k with ``fid`` in its low byte.
+- Station replica and master. Station SRAM *r* holds ways 2r and 2r+1 of
+  each set at the set's address, the even way in row bits 63:0 and the odd
+  way in bits 127:64. Every write is a whole row.
+- Flood. One 64-bit member mask a row, addressed by the group.
+- Age. The entry index is set x 16 + way, with 32 codes a row. Row index/32
+  holds the code in bits 2(index mod 32)+1 and 2(index mod 32).
+- Event queue. A queue entry is 92 bits in two 46-bit halves at one address.
+  Event bits 45:0 go to the first macro and bits 75:46 to the second, whose
+  top 16 bits are spare.
+
+Scan
+----
+
+Scan replaces every flop but the synchronizer stages. There are 25 chains:
+
+- four in each partition, 20 in all
+- four on ``clk`` in the top
+- one on ``ring_clk`` in the top
+
+Chains are stitched by location after the first global placement, and no
+chain ends on a synchronizer's first stage. Clock gates take ``test_mode`` on
+their test enable.
+
+``scan_en``, ``test_mode`` and the chain ends reach the partitions as plain
+buffered nets from the south pins, with no register on the way, because a scan
+flop there would load its scan input in shift mode. They are held by case
+analysis in ``func`` and timed in ``shift``. ``scan_en`` gets a buffer tree at
+each level.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+We derive the outline from the macro area and the cell estimate at the
+specification's 53% starting utilization and 1.25:1 aspect ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - area each (um2)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 1,404.5
+     - 48
+     - 67,415
+   * - ``fakeram_256x64``
+     - 702.2
+     - 4
+     - 2,809
+   * - ``fakeregfile_128x64``
+     - 280.9
+     - 1
+     - 281
+   * - ``fakeregfile_32x46``
+     - 102.1
+     - 2
+     - 204
+   * - macros
+     - 
+     - 55
+     - 70,709
+   * - cells, 109,000 at about 0.13 um2
+     - 
+     - 
+     - 14,170
+   * - total
+     - 
+     - 
+     - 84,879
+
+At 53% that asks for about 160,150 um2, which at 1.25:1 is 447 um by 358 um
+(160,026 um2). The first synthesis replaces the cell estimate, and the
+outline is fixed at RTL freeze.
+
+Columns
+~~~~~~~
+
+The data flows west to east, and the die is cut into columns above a south
+strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+     - contents
+   * - west column
+     - 12
+     - descriptor registers, packet bus stage 1
+   * - lane 0, lane 1
+     - about 80 each
+     - ``u_lane0``, ``u_lane1`` in R0
+   * - S2 channel
+     - 10
+     - packet bus stage 2
+   * - learner
+     - about 72
+     - ``u_learner`` in R0
+   * - lane 2, lane 3
+     - about 80 each
+     - ``u_lane2``, ``u_lane3`` in MY
+   * - east column
+     - about 21
+     - packet bus stage 3, result merge, queue-depth fan-out
+
+The widths sum to 435 um, and the remaining 12 um goes to plain channels
+between partitions, none wider than the specification's 12 um. The
+partitions are 348 um tall and stand on the south strip, which is 10 um tall
+and holds the six ring stops and the reset unit. The ring enters at the
+south-west corner and leaves at the south-east corner, and the stops follow
+the ring order from west to east. Lanes 2 and 3 are mirrored, which turns
+each lane's learner side toward the learner.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are placed in R0 or MY only. Their pins are on M4 along one vertical
+edge (the west edge in R0), and M1 to M4 are blocked over them. A column
+west of a channel is therefore placed in MY and one east of it in R0, so
+that both face the channel.
+
+- Lane. The station SRAMs stand in two facing columns of four around the
+  compare channel, 336 um of the 348 um height. The two VLAN SRAMs and the
+  flood SRAM stand in a third column (210 um) facing the front-end channel.
+  The three columns take 50 um of the 80 um width, and the rest holds the
+  two channels and the boundary registers.
+- Learner. The master SRAMs use the same two facing columns. A third column
+  holds the age macro and the two queue macros (67 um tall), which do not
+  fit below the master columns.
+
+The partitions are sized by their macro columns rather than by cells. Cells
+fill about 20% of the lane's free area and 18% of the learner's.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - use
+   * - M1 to M5
+     - partition signals and power straps
+   * - M6, M7
+     - top signals, over the partitions
+   * - M8, M9
+     - top power grid only
+
+Inside a partition the only horizontal signal layers are M2 and M4, which
+cannot cross a macro. Horizontal traffic uses the gaps between stacked
+macros and the column ends, and vertical traffic uses M5 over the macros.
+
+The packet bus pins sit on M6 at matching heights on the west and east
+edges, so each bit runs straight along M6 over the partitions. The 1,088 bits
+at the 64 nm M6 pitch take 70 um of track height, a fifth of the M6 tracks
+across the 348 um partitions.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+30 ps of uncertainty. Hold is checked at SS and FF with 10 ps. The SRAM arcs
+take a 10% derate because their views are typical only, which puts read data
+about 240 ps after the clock.
+
+Station compare
+~~~~~~~~~~~~~~~
+
+Each lane compares 1,024 bits of read data against the key in the cycle they
+leave the macros. The compare is placed beside each SRAM's read pins, and
+only the hit bits and port fields leave the compare channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - read data after the clock
+     - 240
+   * - wire from the read pins
+     - 60
+   * - 56-bit compare with valid
+     - 160
+   * - 5% OCV on the 460 ps above
+     - 23
+   * - setup
+     - 30
+   * - uncertainty
+     - 30
+   * - total
+     - 543
+   * - left of the 1.0 ns cycle
+     - about 450
+
+Packet bus
+~~~~~~~~~~
+
+Stage 1 to stage 2 is about 190 um and stage 2 to stage 3 about 260 um, both
+on M6, for about 150 ps of wire each. The input and output flops sit within
+15 um of their pins. The bus has no spare stage, and its risk is routing
+over macro-dense lanes with only M6 and M7 free rather than delay.
+
+Top ports
+~~~~~~~~~
+
+An input is assumed to change no earlier than the mean clock arrival
+(minimum input delay 0). Ports are driven by ``BUFx4_ASAP7_75t_L`` and load
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - mode
+     - input delay
+     - output delay
+   * - ``dscN_valid``, ``dscN_data``
+     - west
+     - ``func``
+     - 400 ps
+     - 
+   * - ``dscN_ready``
+     - west
+     - ``func``
+     - 
+     - 400 ps
+   * - ``pkt_in``
+     - west
+     - ``func``
+     - 450 ps
+     - 
+   * - ``pkt_out``
+     - east
+     - ``func``
+     - 
+     - 450 ps
+   * - ``res0_``, ``res1_``
+     - east
+     - ``func``
+     - 
+     - 450 ps
+   * - ``qd_``
+     - east
+     - ``func``
+     - 500 ps
+     - 
+   * - ``ring_in_``, ``ring_out_``
+     - south
+     - ``func``
+     - 1.6 ns
+     - 1.6 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - south
+     - ``shift``
+     - 4.0 ns
+     - 
+   * - ``scan_out``
+     - south
+     - ``shift``
+     - 
+     - 4.0 ns
+
+The scan figures split the 10 ns shift cycle into 4.0 ns outside the block,
+2.0 ns of top wire to or from a partition pin, and 4.0 ns inside the
+partition.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every functional signal between levels leaves a register on one side and
+enters a register on the other, with one cycle of wire between them. We give
+each partition 40% of the cycle between its pin and its boundary register and
+count the other 60% as the port's delay. The delays are counted from the
+clock at the partition's registers, that is, the pin arrival plus the
+insertion delay. A boundary register placed at its pin needs only a small
+part of its 400 ps, and the flat timing across both levels gives the top's
+wire what the partitions leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - lane
+     - learner
+     - ``func`` delay
+   * - ``dsc_``
+     - in
+     - 
+     - 600 ps
+   * - ``res_``
+     - out
+     - 
+     - 600 ps
+   * - ``lrn_`` (``lrn0_`` to ``lrn3_`` at the learner)
+     - out
+     - in
+     - 600 ps
+   * - ``rpl_`` (``rpl_west_``, ``rpl_east_`` at the learner)
+     - in
+     - out
+     - 600 ps
+   * - ``qd_``
+     - in
+     - 
+     - 600 ps
+   * - ``cfg_req_``
+     - in
+     - in
+     - 600 ps
+   * - ``cfg_rsp_``
+     - out
+     - out
+     - 600 ps
+   * - ``slot_sync``
+     - in
+     - in
+     - 600 ps
+   * - ``rst_n``
+     - in
+     - in
+     - 600 ps
+   * - ``init_done``
+     - out
+     - out
+     - 600 ps
+
+The minimum delay at all partition ports is 0. ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` are not timed in ``func``. In ``shift`` they take
+6.0 ns, the same 60% of the 10 ns period.
+
+Power and IR drop
+-----------------
+
+The static IR-drop analysis uses these SRAM powers, which are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power each
+     - lane
+     - learner
+   * - ``fakeram_256x128``
+     - 3 mW
+     - 10 (30 mW)
+     - 8 (24 mW)
+   * - ``fakeram_256x64``
+     - 2 mW
+     - 1 (2 mW)
+     - 
+   * - ``fakeregfile_128x64``
+     - 1.5 mW
+     - 
+     - 1 (1.5 mW)
+   * - ``fakeregfile_32x46``
+     - 1.5 mW
+     - 
+     - 2 (3 mW)
+   * - total
+     - 
+     - 32 mW
+     - 28.5 mW
+
+The macros of the whole block draw 156.5 mW. The cells' share comes from the
+activity of the workload run.
+
+The specification's 3% static drop on each rail is split between the levels,
+because their drops add. The top's grid gets 2.0% and each partition gets
+1.0% inside itself. The top's grid runs on M8 and M9 and drops to the
+partitions' M5 straps through via stacks.
+
+The top is fed at bump sites on M9. We assume that each rail has a bump
+every 50 um in x and y, with the two rails' bump grids offset by 25 um in
+both, and that each bump feeds the M9 straps of its rail that cross its
+16 um pad. That gives about 60 bumps a rail over the outline. The M9 straps
+of one rail must be closer than 16 um apart, or a pad can miss its rail.
+
+Other targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - SLVT cells
+     - at most 35% of cells, LVT unrestricted
+   * - outline
+     - rectangular, 1.25:1, 53% starting utilization, fixed at RTL freeze
+   * - lane latency
+     - at most 11 cycles from transfer to result
+   * - lane throughput
+     - one descriptor a slot, 333 M/s
+   * - ECO
+     - under 2% of lane instances, no macro, pin or outline moves
+
+The one planned ECO changes the lane's flood result on relay-enabled ports.
+It sits beside the flood table, in the front-end channel.
+
+Rules from the design review
+----------------------------
+
+The design review settled these rules, and the interface states each of
+them:
+
+- A refresh changes only a valid code to valid and hit, as a
+  read-modify-write ordered against other age writes (sections Learning and
+  Where requests meet).
+- A frame whose source address has its group bit set is never learned
+  (section Forwarding rules).
+- Static entries are not moved, refreshed, flushed or aged (sections
+  Forwarding rules, Learning, and Aging and flushes).
+- Events and maintenance alternate while both wait, which fixes the
+  guaranteed event rate and the longest walk (section Learning).
+- ``fid`` 0 is reserved for unconfigured VLANs, with no learning, no station
+  hits and an empty mask (section Forwarding rules).
+- A second request to a busy ring stop gets a busy response in its own flit,
+  and responses wait for an empty flit (section Register ring).
