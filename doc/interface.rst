@@ -565,7 +565,12 @@ Learner registers (stop 4)
      - bits 1:0: 0 read master entry, 1 read age code, 2 add static, 3 delete static
 
 A master read loads the entry at ``TBL_INDEX`` into ``TBL_DATA_LO`` and
-``TBL_DATA_HI``. An age read loads the 2-bit code into ``TBL_DATA_LO`` bits
+``TBL_DATA_HI``. An add static of a key that is already present, dynamic or
+static, rewrites that way in place with the new port and the static code.
+Otherwise it takes a victim way as a new station does, and if every way is
+static it is discarded, counted in ``CNT_SET_FULL`` and answered with an
+error. A delete static removes only a static entry; for a dynamic or absent
+key it changes nothing and is answered as done. An age read loads the 2-bit code into ``TBL_DATA_LO`` bits
 1:0. Add static and delete static take the key and port from
 ``TBL_DATA_LO`` and ``TBL_DATA_HI`` in the entry format (``valid`` and
 ``static`` are ignored there). A ``FLUSH`` write while a flush waits or runs
@@ -642,8 +647,11 @@ buckets start full after a core reset and each gains one token every
 ``MOVE_REFILL`` slots, up to ``MOVE_DEPTH``.
 
 Every change of a master row is followed by a replica write of the whole row
-to all four lanes. Once no event or maintenance step is running, every
-replica equals the master table.
+to all four lanes. A change of age codes alone (a refresh, an event on the
+entry's own port, a sweep clearing hit bits) writes no master row and sends
+no replica write. Once no event or maintenance step is running and no
+replica write is in flight (at most four cycles after the last master
+write), every replica equals the master table.
 
 Age codes are 0 invalid, 1 valid, 2 valid and hit, 3 static. A refresh is a
 read-modify-write of its entry's code: it changes valid to valid and hit and
