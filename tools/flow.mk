@@ -1,0 +1,2 @@
+# layout tool commands
+PNR ?= laypnr
