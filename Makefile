@@ -10,4 +10,8 @@ all: place
 include tools/tools.mk
 include mk/model.mk
 include mk/sim.mk
+include mk/synth.mk
 include mk/flow.mk
+include mk/top.mk
+include mk/backend.mk
+include mk/ownchecks.mk
