@@ -1,0 +1,69 @@
+# FLOORPLAN
+set die_width 72.024
+set die_height 348.000
+set core_box {0.432 0.270 71.592 348.000}
+set macro_halo {1.0 0.54}
+set macro_grid {0.432 0.048}
+set corridor_height 12.0
+
+# Each column lists its macros bottom to top by master and instance name.
+# The stacks abut, so horizontal wires cross a column only below it and
+# in the corridor between its second and third macros (174.48 to 179.76),
+# which lines up across all columns.
+set macro_columns {
+  master_west {
+    x 8.640 orient MY
+    macros {
+      {fakeram_256x128 *master* 0 6.48}
+      {fakeram_256x128 *master* 1 90.48}
+      {fakeram_256x128 *master* 2 179.76}
+      {fakeram_256x128 *master* 3 263.76}
+    }
+  }
+  master_east {
+    x 39.744 orient R0
+    macros {
+      {fakeram_256x128 *master* 4 6.48}
+      {fakeram_256x128 *master* 5 90.48}
+      {fakeram_256x128 *master* 6 179.76}
+      {fakeram_256x128 *master* 7 263.76}
+    }
+  }
+  event {
+    x 62.640 orient R0
+    macros {
+      {fakeregfile_32x46  *queue* 0 155.52}
+      {fakeregfile_32x46  *queue* 1 181.44}
+      {fakeregfile_128x64 *age*   0 200.88}
+    }
+  }
+}
+
+# PINS
+set pin_layers {horizontal M4 vertical M5}
+set pin_regions {
+  {rpl_west_valid rpl_west_data*}              left:20-174
+  {lrn0_valid lrn0_data* lrn1_valid lrn1_data*} left:186-340
+  {rpl_east_valid rpl_east_data*}              right:8-150
+  {lrn2_valid lrn2_data* lrn3_valid lrn3_data*} right:240-345
+  {clk rst_n init_done slot_sync cfg_* scan_en test_mode scan_in* scan_out*} bottom:1-60
+}
+
+# POWER GRID
+# Half the lane's strap pitch: at 5.4 um the queue macros, crossed by a
+# single pair of straps, dropped 1.6% against the partition's 1.0%.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.7
+set strap_offset 1.2
+
+# PLACEMENT
+# Repairs keep to the cells that synthesis may use: no fractional sizes,
+# and no SLVT, whose share the specification bounds.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set place_density 0.6
+set routing_layers M2-M5
+set scan_chains 4
+
+# Flops of the synchronizers keep their plain masters and stay off the chains.
+set scan_exclude {*u_*sync*stage*}
