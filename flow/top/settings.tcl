@@ -1,0 +1,101 @@
+# FLOORPLAN
+# Columns from west to east. A top column or channel gives its width, a partition its orientation
+# and takes the width of its abstract, and the east column keeps what is left of the die.
+set die_width 447.0
+set south_strip_height 10.0
+set columns {
+  {west_column 12.0}
+  {u_lane0 R0}
+  {channel 4.0}
+  {u_lane1 R0}
+  {stage2_channel 10.0}
+  {u_learner R0}
+  {channel 4.0}
+  {u_lane2 MY}
+  {channel 4.0}
+  {u_lane3 MY}
+  {east_column}
+}
+set max_channel_width 12.0
+set min_east_width 15.0
+
+# Partitions stand on the M5 pitch in x and the M4 pitch in y, so that their pins meet the top's
+# tracks in R0 and in MY.
+set partition_grid 0.048
+set core_margin {0.432 0.27}
+set partition_halo {0.432 0.27}
+
+# PINS
+set pin_layers {horizontal M4 vertical M5}
+set pin_regions {
+  {dsc*}                                    left:14-190
+  {qd_*}                                    right:168-192
+  {res*}                                    right:196-260
+  {ring_in_*}                               bottom:1-20
+  {ring_out_*}                              bottom:427-446
+  {clk rst_n ring_clk ring_rst_n}           bottom:200-250
+  {scan_en test_mode scan_in* scan_out*}    bottom:20-427
+}
+
+# The packet bus pins sit on M6 at the same height on both edges, spread over the partitions'
+# height, and keep clear of the M8 straps, whose via stacks to the partitions cut M6.
+set bus_pin_layer M6
+set bus_in_port pkt_in
+set bus_out_port pkt_out
+set bus_pin_margin 2.0
+set bus_strap_clearance 0.2
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+
+# POWER GRID
+# Rails and M5 straps repeat the partitions' own grid in the top's columns. M8 and M9 cover the
+# die, and the M8 straps drop to the partitions' M5 straps.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+set upper_strap_width 1.6
+set upper_strap_pitch 10.8
+set upper_strap_offset 2.0
+set upper_cut_pitch 0.114
+
+# pdngen packs the V6 cuts of a stack 34 nm apart where the kit's rules ask for 45 nm.
+set stack_cut_pitch 0.078
+
+# Bumps of each rail stand on a 50 um grid, the two rails 25 um apart in x and y. A bump feeds the
+# M9 straps of its rail that cross its 16 um pad, so one rail's straps must be under 16 um apart.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origins {VDD {12.5 12.5} VSS {37.5 37.5}}
+
+# PACKET BUS
+# Each stage stands between two edges, given as a partition or the core, at the height of its bit.
+set bus_stages {
+  u_pkt_stage1 {core u_lane0 west}
+  u_pkt_stage2 {u_lane1 u_learner middle}
+  u_pkt_stage3 {u_lane3 core east}
+}
+set bus_pin_reach 15.0
+
+# PLACEMENT
+# Repairs use what synthesis may use: no fractional sizes, and no SLVT, whose share is bounded.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set place_density 0.6
+set routing_layers M2-M7
+
+# The top's long wires run over the partitions on M6 and M7, so placement estimates take those
+# layers' values, not the kit's average over all layers.
+set estimate_layers {M6 M7}
+
+# SCAN
+# Four chains on clk and one on ring_clk follow the partitions' 20 chains, and the scan swap
+# sees all 25 chain inputs.
+set scan_chain_clocks {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
+set scan_chains 25
+
+# Synchronizer flops keep their plain masters and stay off the chains.
+set scan_exclude {*u_*sync.stage* *u_ring_to_core.stage* *u_core_to_ring.stage*}
+
+# TIMING
+set ocv_derate 0.05

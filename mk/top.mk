@@ -1,0 +1,120 @@
+# TOP LEVEL LAYOUT
+PARTITIONS := rrp_lane rrp_learner
+ABSTRACT_STAGE ?= detail_place
+ABSTRACT_CORNERS := slow fast
+TOP_RESULTS := $(BUILD)/rrp_top
+TOP_STAGES := floorplan scan_swap bus_place global_place scan_stitch repair detail_place
+
+abstract_dir = $(BUILD)/$(1)/abstract
+abstract_lef = $(call abstract_dir,$(1))/$(1).lef
+abstract_lib = $(call abstract_dir,$(1))/$(1)_$(2).lib
+
+TOP_BLOCK_LEFS := $(foreach partition,$(PARTITIONS),$(call abstract_lef,$(partition)))
+TOP_BLOCK_LIBS := $(foreach partition,$(PARTITIONS),$(call abstract_lib,$(partition),slow))
+
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage reruns
+# on new content, never on a new date.
+# $(1) stamp file, $(2) inputs
+.PHONY: top-rehash
+define content_stamp
+$(1): $(2) top-rehash
+	@mkdir -p $$(@D)
+	@for input in $(2); do test -f $$$$input || { echo "missing input $$$$input"; exit 1; }; done
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# PARTITION ABSTRACTS
+# One corner a session. The slow session also writes the LEF.
+# $(1) partition, $(2) corner
+define abstract_rules
+$(call content_stamp,$(call abstract_dir,$(1))/stamps/$(2).sha,flow/abstract.tcl flow/setup.tcl flow/$(1)/settings.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(call sdc_of,$(1)))
+
+$(call abstract_lib,$(1),$(2)): $(call abstract_dir,$(1))/stamps/$(2).sha
+	@echo "$(1): $(2) abstract"
+	@start=$$$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SDC=$(call sdc_of,$(1)) ABSTRACT_CORNER=$(2) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	$(PNR) -exit flow/abstract.tcl > $(call abstract_dir,$(1))/$(2).log 2>&1 \
+	|| { rm -f $$@; tail -n 20 $(call abstract_dir,$(1))/$(2).log; echo "$(1): $(2) abstract failed"; exit 1; }; \
+	echo "$(1): $(2) abstract took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach partition,$(PARTITIONS),$(foreach corner,$(ABSTRACT_CORNERS),$(eval $(call abstract_rules,$(partition),$(corner)))))
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_lef,$(partition)): $(call abstract_lib,$(partition),slow) ;))
+
+.PHONY: abstracts $(addprefix abstract-,$(PARTITIONS))
+$(foreach partition,$(PARTITIONS),$(eval abstract-$(partition): $(call abstract_lef,$(partition)) \
+  $(foreach corner,$(ABSTRACT_CORNERS),$(call abstract_lib,$(partition),$(corner)))))
+abstracts: $(addprefix abstract-,$(PARTITIONS))
+
+# TOP STAGES
+top_common := flow/setup.tcl flow/top/setup.tcl flow/top/settings.tcl
+top_views := $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS)
+
+top_script.floorplan := flow/top/floorplan.tcl
+top_script.scan_swap := flow/scan_swap.tcl
+top_script.bus_place := flow/top/bus_place.tcl
+top_script.global_place := flow/top/global_place.tcl
+top_script.scan_stitch := flow/top/scan_stitch.tcl
+top_script.repair := flow/top/repair.tcl
+top_script.detail_place := flow/detail_place.tcl
+
+top_inputs.floorplan := $(call netlist_of,rrp_top) $(call sdc_of,rrp_top) $(top_views)
+top_inputs.scan_swap := $(TOP_RESULTS)/floorplan.odb
+top_inputs.bus_place := $(TOP_RESULTS)/scan_swap.odb $(top_views)
+top_inputs.global_place := $(TOP_RESULTS)/bus_place.odb $(call sdc_of,rrp_top) $(top_views)
+top_inputs.scan_stitch := $(TOP_RESULTS)/global_place.odb $(top_views)
+top_inputs.repair := $(TOP_RESULTS)/scan_stitch.odb $(call sdc_of,rrp_top) $(top_views)
+top_inputs.detail_place := $(TOP_RESULTS)/repair.odb
+top_inputs.report := $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(top_views)
+
+# The generic stage scripts find the top's settings under flow/top.
+top_environment = FLOW_LEVEL=top FLOW_RESULTS=$(TOP_RESULTS) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_NETLIST=$(call netlist_of,rrp_top) FLOW_SDC=$(call sdc_of,rrp_top) \
+  FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$(TOP_BLOCK_LIBS)'
+
+# $(1) stage, $(2) script, $(3) output
+define top_stage_rule
+$(call content_stamp,$(TOP_RESULTS)/stamps/$(1).sha,$(2) $(top_common) $(top_inputs.$(1)))
+
+$(3): $(TOP_RESULTS)/stamps/$(1).sha
+	@mkdir -p $(TOP_RESULTS)/logs
+	@echo "rrp_top: $(1)"
+	@start=$$$$(date +%s); \
+	$(top_environment) $(PNR) -exit $(2) > $(TOP_RESULTS)/logs/$(1).log 2>&1 \
+	|| { rm -f $$@; tail -n 20 $(TOP_RESULTS)/logs/$(1).log; echo "rrp_top: $(1) failed, see $(TOP_RESULTS)/logs/$(1).log"; exit 1; }; \
+	echo "rrp_top: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rule,$(stage),$(top_script.$(stage)),$(TOP_RESULTS)/$(stage).odb)))
+$(eval $(call top_stage_rule,report,flow/top/report.tcl,$(TOP_RESULTS)/reports/timing.rpt))
+
+$(TOP_RESULTS)/floorplan.def $(TOP_RESULTS)/reports/power_sources.toml: $(TOP_RESULTS)/floorplan.odb ;
+$(TOP_RESULTS)/detail_place.def $(TOP_RESULTS)/reports/scan_chains.rpt: $(TOP_RESULTS)/detail_place.odb ;
+
+# FLOORPLAN CHECK
+$(eval $(call content_stamp,$(TOP_RESULTS)/stamps/check.sha,scripts/check_top_floorplan.py flow/top/settings.tcl \
+  $(TOP_RESULTS)/detail_place.def $(TOP_RESULTS)/reports/scan_chains.rpt $(TOP_BLOCK_LEFS)))
+
+$(TOP_RESULTS)/reports/floorplan_check.rpt: $(TOP_RESULTS)/stamps/check.sha
+	@$(PYTHON) scripts/check_top_floorplan.py --settings flow/top/settings.tcl --def $(TOP_RESULTS)/detail_place.def \
+	  --chains $(TOP_RESULTS)/reports/scan_chains.rpt $(addprefix --lef ,$(TOP_BLOCK_LEFS)) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+# PICTURE
+$(eval $(call content_stamp,$(TOP_RESULTS)/stamps/picture.sha,flow/top/picture.tcl $(TOP_RESULTS)/detail_place.def $(TOP_BLOCK_LEFS)))
+
+$(TOP_RESULTS)/detail_place.png: $(TOP_RESULTS)/stamps/picture.sha
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(TOP_RESULTS) FLOW_STAGE=detail_place PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' $(PICTURE_TOOL) -no_init -exit flow/top/picture.tcl > $(TOP_RESULTS)/logs/picture.log 2>&1 \
+	|| { tail -n 20 $(TOP_RESULTS)/logs/picture.log; exit 1; }
+	@test -s $@ || { echo "rrp_top: no picture written"; exit 1; }
+
+.PHONY: floorplan-rrp_top place-rrp_top picture-rrp_top
+floorplan-rrp_top: $(TOP_RESULTS)/floorplan.odb
+place-rrp_top: $(TOP_RESULTS)/reports/timing.rpt $(TOP_RESULTS)/reports/floorplan_check.rpt
+	@head -n 2 $<
+picture-rrp_top: $(TOP_RESULTS)/detail_place.png
