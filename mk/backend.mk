@@ -1,0 +1,1 @@
+# partition back-end targets

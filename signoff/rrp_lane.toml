@@ -1,0 +1,46 @@
+include = "signoff/rrp_lane.limits.toml"
+design = "designs/rrp_lane.json"
+
+[files]
+synth = "build/rrp_lane/synth/synth.v"
+def = "build/rrp_lane/final/final.def"
+gds = "build/rrp_lane/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+# one cycle of wire between the two boundary registers: 60% of the period outside the partition
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rrp_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrp_lane.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the first global placement"
+
+# learner macros, for the top-level bench that tests the lane where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
