@@ -54,9 +54,7 @@ module rrp_top_reset (
     .sync_rst_n (ring_sync_n)
   );
 
-  always_ff @(posedge ring_clk) begin
-    ring_side_rst_n <= ring_sync_n;
-  end
+  assign ring_side_rst_n = ring_sync_n;
 
   // CROSSINGS
   rrp_sync u_ring_to_core (
