@@ -1,0 +1,1279 @@
+#!/usr/bin/env python3
+
+import argparse
+import pathlib
+import random
+
+from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE
+from rrp_model import (
+    LANES, WAYS, STOP_LEARNER, STOP_TOP, MASK32, set_hash, KIND_UNICAST,
+    LANE_CTRL, LANE_STATUS, LANE_THRESH, LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN,
+    LANE_CNT_FLOOD, LANE_CNT_LEARN, TBL_INDEX, TBL_DATA_LO, TBL_DATA_HI, TBL_CMD, TABLE_STATION, TABLE_VLAN,
+    LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
+    LEARNER_FLUSH, LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
+    LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED, TOP_ID, TOP_STATUS, TOP_CNT_RES0, TOP_CNT_RES1,
+    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW)
+
+GENERATOR = "model/gen_cases.py"
+BROADCAST = 0xFFFF_FFFF_FFFF
+ALL_PORTS = (1 << 48) - 1
+
+# VLANS
+VID_A = 10          # fid 1, group 1
+VID_B = 20          # fid 2, group 2
+VID_C = 30          # fid 3, group 3
+VID_NONE = 40       # never written, so fid 0
+FID_A = 1
+FID_B = 2
+FID_C = 3
+GROUP_MASKS = {1: ALL_PORTS, 2: 0x0000_5A5A_F0F0_0FF0 | (1 << 3) | (1 << 17), 3: 0x0000_8421_1248_8421}
+LANE_PORT = [3, 17, 29, 42]
+
+
+def station(number, fid=FID_A, salt=0x02_00_00):
+    """A locally administered unicast address; the set follows from the number."""
+    mac = 0x0200_0000_0000 | (salt << 16) | (number & 0xFFFF)
+    return mac
+
+
+def standard_config(script):
+    script.configure({VID_A: (FID_A, 1), VID_B: (FID_B, 2), VID_C: (FID_C, 3)}, GROUP_MASKS)
+
+
+def check_lane_counters(script, lanes=range(LANES)):
+    with script.parallel():
+        for lane in lanes:
+            for counter in (LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN, LANE_CNT_FLOOD, LANE_CNT_LEARN):
+                script.rd(lane, counter, nowait=True)
+    script.rsync()
+
+
+def check_learner_counters(script, counters=None):
+    counters = counters or (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED,
+                            LEARNER_CNT_SET_FULL, LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED)
+    for counter in counters:
+        script.rd(STOP_LEARNER, counter)
+
+
+def learn(script, entries, vid=VID_A, lanes=None):
+    """Sends one frame from each (mac, port) and waits until all are learned.
+
+    The frames take turns between the lanes, one a slot, which is the rate the learner guarantees."""
+    lanes = lanes or [0]
+    for number, (mac, port) in enumerate(entries):
+        sender = lanes[number % len(lanes)]
+        script.dsc(sender, BROADCAST, mac, vid, 0, port)
+        if len(lanes) > 1:
+            for lane in range(LANES):
+                if lane != sender:
+                    script.bubble(lane)
+    script.settle()
+
+
+def expect_unicast_everywhere(script, macs, vid=VID_A, src=47):
+    for mac in macs:
+        for lane in range(LANES):
+            result = script.dsc(lane, mac, station(0xFFF0 + lane, salt=0x7E), vid, lane, src)
+            assert result.kind == KIND_UNICAST, hex(mac)
+
+
+def sa_free(lane):
+    """A group source address, so that a probe frame is never learned."""
+    return 0x0100_5E00_0000 | (lane << 8) | 0x11
+
+
+def probe(script, mac, vid=VID_A, src=47, lanes=range(LANES)):
+    """Frames to mac from every lane, with a group source address that is never learned."""
+    kinds = []
+    for lane in lanes:
+        kinds.append(script.dsc(lane, mac, sa_free(lane), vid, lane % 8, src).kind)
+    return kinds
+
+
+# FORWARDING
+
+def test_forward(script):
+    standard_config(script)
+    stations = [(station(0x100), 5), (station(0x101), 9), (station(0x102), 3), (station(0x103), 17)]
+    learn(script, stations, lanes=[0, 1, 2, 3])
+
+    # unicast from every lane and class
+    script.note(1)
+    for lane in range(LANES):
+        for pcp in range(8):
+            script.dsc(lane, station(0x101), station(0x100), VID_A, pcp, 5)
+            script.dsc(lane, station(0x100), station(0x103), VID_A, pcp, 17)
+
+    # flood of an unknown destination, the source port removed from the group
+    script.note(2)
+    for lane in range(LANES):
+        script.dsc(lane, station(0x1FF), station(0x102), VID_A, 0, 3)
+        script.dsc(lane, station(0x1FF), sa_free(lane), VID_B, 1, 3)
+        script.dsc(lane, BROADCAST, station(0x103), VID_A, 2, 17)
+    script.settle()
+
+    # hairpin: relay off floods, relay on admits against the class threshold
+    script.note(3)
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), sa_free(lane), VID_A, 0, 5)
+    script.drain()
+    for lane in range(LANES):
+        script.wr(lane, LANE_CTRL, 1, nowait=True)
+        for pcp in range(8):
+            script.wr(lane, LANE_THRESH + pcp, 10 + pcp, nowait=True)
+    script.rsync()
+    for lane in range(LANES):
+        for pcp in range(8):
+            script.dsc(lane, station(0x100), sa_free(lane), VID_A, pcp, 5)
+    script.drain()
+    for depth_offset in (-1, 0, 1):
+        for lane in range(LANES):
+            for pcp in range(8):
+                script.qd(lane, pcp, 10 + pcp + depth_offset)
+        for lane in range(LANES):
+            for pcp in range(8):
+                script.dsc(lane, station(0x100), sa_free(lane), VID_A, pcp, 5)
+        script.drain()
+    # depth back under the threshold in one class of one lane at a time
+    for lane in range(LANES):
+        script.qd(lane, lane + 2, 0)
+        for other in range(LANES):
+            for pcp in range(8):
+                script.dsc(other, station(0x100), sa_free(other), VID_A, pcp, 5)
+        script.drain()
+    script.wr(1, LANE_CTRL, 0)
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), sa_free(lane), VID_A, 2 + lane, 5)
+    script.drain()
+    # threshold 0 never admits
+    script.wr(2, LANE_THRESH + 4, 0)
+    script.qd(2, 4, 0)
+    script.dsc(2, station(0x100), sa_free(2), VID_A, 4, 5)
+    script.drain()
+
+    # fid 0: flood with an empty mask, nothing learned
+    script.note(4)
+    unknown = station(0x300)
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), unknown, VID_NONE, 0, 9)
+        script.dsc(lane, unknown, station(0x101), VID_NONE, 0, 9)
+    script.settle()
+    probe(script, unknown)
+    script.dsc(0, station(0x100), unknown, VID_A, 0, 11)
+    script.settle()
+    probe(script, unknown)
+    script.read_master(set_hash(0, unknown), 0)
+    script.rsync()
+
+    # a group source address is never learned, so a later frame to it floods
+    script.note(5)
+    group_source = 0x0300_0000_0042
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), group_source, VID_A, 0, 20 + lane)
+    script.dsc(0, station(0x100), BROADCAST, VID_A, 0, 21)
+    script.settle()
+    probe(script, group_source)
+    probe(script, BROADCAST)
+    script.read_master(set_hash(FID_A, group_source), 0)
+    script.rsync()
+
+    # DR1: stations installed beside live ones in the same rows of one set
+    script.note(6)
+    target = 0x5A
+    row_mates = [(mac_in_set(target, FID_A, 0x400 + k), 30 + k) for k in range(6)]
+    for count, (mac, port) in enumerate(row_mates):
+        script.dsc(count % LANES, BROADCAST, mac, VID_A, 0, port)
+        script.settle()
+        for earlier, _ in row_mates[:count + 1]:
+            assert probe(script, earlier) == [KIND_UNICAST] * LANES
+    script.drain()
+    script.check_tables(target, range(7))
+
+    check_lane_counters(script)
+    check_learner_counters(script)
+    script.rd(STOP_TOP, TOP_CNT_RES0, res_slot=0)
+    script.rd(STOP_TOP, TOP_CNT_RES1, res_slot=1)
+    script.end()
+
+
+# LEARNING
+
+def test_learn(script):
+    # the token refill period is set before anything else, so that no refill falls in the test
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0xFFFF)
+    standard_config(script)
+
+    # new stations from every lane, seen as unicast in every lane
+    script.note(1)
+    news = [(station(0x500 + k), 4 + k) for k in range(8)]
+    learn(script, news, lanes=[0, 1, 2, 3])
+    for mac, _ in news:
+        probe(script, mac)
+    script.settle()
+    script.check_tables(set_hash(FID_A, news[0][0]), [0])
+
+    # the same address in another fid is another station
+    learn(script, [(news[0][0], 40)], vid=VID_B)
+    probe(script, news[0][0], vid=VID_B)
+    probe(script, news[0][0], vid=VID_A)
+
+    # refresh: a known source on its own port sends a refresh and changes nothing else
+    script.note(2)
+    for lane in range(LANES):
+        script.dsc(lane, news[1][0], news[0][0], VID_A, 0, news[0][1])
+    script.settle()
+    script.read_age(set_hash(FID_A, news[0][0]), 0)
+    script.rsync()
+
+    # moves take a token of the new port; the fifth move to one port finds none
+    script.note(3)
+    movers = [mac for mac, _ in news[:5]]
+    for number, mac in enumerate(movers):
+        script.dsc(number % LANES, station(0x5FF), mac, VID_A, 0, 46)
+        for lane in range(LANES):
+            if lane != number % LANES:
+                script.bubble(lane)
+    script.settle()
+    for mac in movers:
+        probe(script, mac)
+    script.settle()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_DROPPED))
+    # the discarded move is sent again with the next frame and is discarded again
+    script.dsc(1, station(0x5FF), movers[4], VID_A, 0, 46)
+    script.settle()
+    probe(script, movers[4])
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED))
+    # moves to another port still have tokens
+    script.dsc(2, station(0x5FF), movers[4], VID_A, 0, 45)
+    script.settle()
+    probe(script, movers[4])
+    script.settle()
+
+    # two lanes learning one station in one slot: one entry, on one of the two ports
+    script.note(4)
+    twin = station(0x5A0)
+    script.dsc(0, station(0x5FF), twin, VID_A, 0, 33)
+    script.dsc(1, station(0x5FF), twin, VID_A, 0, 33, strict=False)
+    script.settle()
+    probe(script, twin)
+    script.read_master(set_hash(FID_A, twin), 0)
+    script.read_master(set_hash(FID_A, twin), 1)
+    script.rsync()
+
+    # review case 3: a new or move never overwrites a static entry
+    script.note(5)
+    fixed = station(0x5B0)
+    script.static(FID_A, fixed, 12)
+    script.settle()
+    for lane in range(LANES):
+        script.dsc(lane, station(0x5FF), fixed, VID_A, 0, 13 + lane)
+    script.settle()
+    probe(script, fixed)
+    script.read_master(set_hash(FID_A, fixed), 0)
+    script.read_age(set_hash(FID_A, fixed), 0)
+    script.rsync()
+    # a static write over a learned station makes it static in place
+    learned = station(0x5B1)
+    learn(script, [(learned, 8)])
+    script.static(FID_A, learned, 9)
+    script.settle()
+    probe(script, learned)
+    script.dsc(3, station(0x5FF), learned, VID_A, 0, 8)
+    script.settle()
+    probe(script, learned)
+    script.check_tables(set_hash(FID_A, learned), [0, 1])
+    # delete static, then learned again as a dynamic entry
+    script.static(FID_A, fixed, 12, delete=True)
+    script.settle()
+    probe(script, fixed)
+    script.dsc(0, station(0x5FF), fixed, VID_A, 0, 14)
+    script.settle()
+    probe(script, fixed)
+    script.check_tables(set_hash(FID_A, fixed), [0])
+
+    # review case 1, static: refreshes in flight when an entry turns static leave code 3
+    script.note(6)
+    racer = station(0x5C0)
+    learn(script, [(racer, 6)])
+    script.stream(1, 200, station(0x500), racer, VID_A, 1, 6)
+    script.wait(150)
+    script.static(FID_A, racer, 6)
+    script.settle()
+    script.model.uncertain.add((1, LANE_CNT_LEARN))
+    script.read_age(set_hash(FID_A, racer), 0)
+    script.read_master(set_hash(FID_A, racer), 0)
+    script.rsync()
+    probe(script, racer, src=5)
+    script.settle()
+
+    check_lane_counters(script)
+    check_learner_counters(script, (LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
+                                    LEARNER_CNT_AGED))
+    script.end()
+
+
+# STATIC ENTRIES AND AGING
+
+def wait_sweep(script):
+    """Waits for an aging sweep to start and then to end."""
+    script.poll(STOP_LEARNER, LEARNER_STATUS, 0x3, 0x3, limit=20000)
+    script.poll(STOP_LEARNER, LEARNER_STATUS, 0x1, 0x3, limit=20000)
+
+
+def test_static_aging(script):
+    standard_config(script)
+    target = 0x33
+
+    # DR6: a full set never gives up a static entry
+    script.note(1)
+    statics = [mac_in_set(target, FID_A, 0x600 + k) for k in range(WAYS - 1)]
+    for number, mac in enumerate(statics):
+        script.static(FID_A, mac, number)
+    script.settle()
+    dynamic = [mac_in_set(target, FID_A, 0x680 + k) for k in range(3)]
+    learn(script, [(dynamic[0], 40)])
+    probe(script, dynamic[0])
+    learn(script, [(dynamic[1], 41)])
+    probe(script, dynamic[0])
+    probe(script, dynamic[1])
+    for mac in statics:
+        probe(script, mac, lanes=[statics.index(mac) % LANES])
+    script.settle()
+    script.check_tables(target, [WAYS - 1])
+
+    # a static write takes the last dynamic way; then a new station finds every way static
+    fifteenth = mac_in_set(target, FID_A, 0x6F0)
+    script.static(FID_A, fifteenth, 44)
+    script.settle()
+    learn(script, [(dynamic[2], 42)])
+    probe(script, dynamic[1])
+    probe(script, dynamic[2])
+    probe(script, fifteenth)
+    script.static(FID_A, mac_in_set(target, FID_A, 0x6F1), 45)
+    script.settle()
+    check_learner_counters(script, (LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED))
+    for number, mac in enumerate(statics[:4]):
+        script.static(FID_A, mac, number, delete=True)
+    script.settle()
+    script.check_tables(target, [0, WAYS - 1])
+
+    # stations that will age, and one that is hit after the first sweep
+    script.note(2)
+    aging = [(station(0x700 + k), 20 + k) for k in range(6)]
+    learn(script, aging, lanes=[0, 1, 2, 3])
+    kept_static = station(0x7A0)
+    script.static(FID_A, kept_static, 21)
+    script.settle()
+
+    # three sweeps; the bench follows them through the running bit
+    period = 3500
+    script.wr(STOP_LEARNER, LEARNER_AGE_PERIOD, period)
+    script.rd(STOP_LEARNER, LEARNER_AGE_PERIOD)
+    script.wr(STOP_LEARNER, LEARNER_CTRL, 1)
+    wait_sweep(script)
+    script.model.learner.sweep()
+    for mac, _ in aging[:2]:
+        script.read_age(set_hash(FID_A, mac), script.model.learner.find(FID_A, mac))
+    script.rsync()
+    # refresh of a valid entry between sweeps
+    refreshed = aging[0]
+    script.dsc(0, station(0x6FF), refreshed[0], VID_A, 0, refreshed[1])
+    script.settle()
+    script.read_age(set_hash(FID_A, refreshed[0]), script.model.learner.find(FID_A, refreshed[0]))
+    script.rsync()
+
+    wait_sweep(script)
+    script.model.learner.sweep()
+    for mac, _ in aging:
+        probe(script, mac)
+    probe(script, kept_static)
+    for mac in statics[4:8]:
+        probe(script, mac)
+    script.settle()
+    script.rd(STOP_LEARNER, LEARNER_CNT_AGED)
+
+    wait_sweep(script)
+    script.model.learner.sweep()
+    script.wr(STOP_LEARNER, LEARNER_CTRL, 0)
+    script.wait_learner_idle()
+    for mac, _ in aging:
+        probe(script, mac)
+    probe(script, kept_static)
+    for mac in statics[4:]:
+        probe(script, mac, lanes=[0])
+    script.settle()
+    script.check_tables(set_hash(FID_A, kept_static), [0])
+    script.check_tables(target, [4, WAYS - 1])
+
+    check_learner_counters(script)
+    check_lane_counters(script)
+    script.end()
+
+
+# FLUSHES
+
+def test_flush(script):
+    standard_config(script)
+    target = 0x77
+
+    # DR5: two stations of one port in one set, in different rows
+    script.note(1)
+    doomed = [mac_in_set(target, FID_A, 0x800 + k) for k in range(5)]
+    layout = [(doomed[0], 5), (doomed[1], 9), (doomed[2], 9), (doomed[3], 5), (doomed[4], 9)]
+    for mac, port in layout:
+        learn(script, [(mac, port)])
+    others = [(station(0x880 + k), 5 if k % 2 else 7) for k in range(12)]
+    learn(script, others, lanes=[0, 1, 2, 3])
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (5 << 8))
+    script.model.learner.flush(FLUSH_PORT, 5, 0)
+    # a second flush while one runs is refused
+    script.ring_raw(STOP_LEARNER, True, LEARNER_FLUSH, FLUSH_ALL, allow=ALLOW_ERROR)
+    script.wait_learner_idle()
+    for mac, _ in layout + others:
+        probe(script, mac)
+    script.settle()
+    script.check_tables(target, range(5))
+
+    # flush of a fid, then of everything but static entries
+    script.note(2)
+    in_b = [(station(0x900 + k), 10 + k) for k in range(6)]
+    learn(script, in_b, vid=VID_B, lanes=[0, 1, 2, 3])
+    fixed = station(0x9A0)
+    script.static(FID_B, fixed, 30)
+    script.settle()
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_FID | (FID_B << 16))
+    script.model.learner.flush(FLUSH_FID, 0, FID_B)
+    script.wait_learner_idle()
+    for mac, _ in in_b + others:
+        probe(script, mac, vid=VID_B)
+        probe(script, mac, vid=VID_A)
+    probe(script, fixed, vid=VID_B)
+    script.settle()
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.model.learner.flush(FLUSH_ALL, 0, 0)
+    script.wait_learner_idle()
+    for mac, _ in others:
+        probe(script, mac)
+    probe(script, fixed, vid=VID_B)
+    script.settle()
+
+    # review cases 1 and 4: a port flush under full learning load while lane 0 learns a new
+    # station every frame and lane 1 keeps refreshing a station of the flushed port
+    script.note(3)
+    keeper = station(0xA00)
+    learn(script, [(keeper, 40)])
+    victim_set = 0x3C
+    refreshed = mac_in_set(victim_set, FID_A, 0xA10)
+    learn(script, [(refreshed, 6)])
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (6 << 8))
+    script.model.learner.flush(FLUSH_PORT, 6, 0)
+    events_before = script.model.learner.counters[LEARNER_CNT_EVENTS]
+    load = []
+    number = 0
+    while len(load) < 4200:
+        mac = station(0xB000 + number, salt=0x0B)
+        number += 1
+        if set_hash(FID_A, mac) != victim_set:
+            load.append(mac)
+    with script.concurrent():
+        script.stream(1, 4400, keeper, refreshed, VID_A, 3, 6)
+        for mac in load:
+            script.dsc(0, keeper, mac, VID_A, 1, 7, strict=False)
+    script.model.pending = []
+    for counter in (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED):
+        script.model.uncertain.add((STOP_LEARNER, counter))
+    for lane in (0, 1):
+        script.model.uncertain.add((lane, LANE_CNT_LEARN))
+    # the sequencer has queued the last load frame; the flush began with the load and ends
+    # within the specification's 4,096 slots under full load
+    script.wait(300)
+    script.rd(STOP_LEARNER, LEARNER_STATUS, mask=0x2)
+    # events keep at least one slot in two during the walk
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, expect=events_before + 1800, mask=MASK32,
+                    at_least=True)
+    script.settle()
+    # every station of the load is learned once it is sent again at a rate the learner takes
+    for count, mac in enumerate(load[:400]):
+        for lane in range(LANES):
+            if lane == count % LANES:
+                script.dsc(lane, keeper, mac, VID_A, 1, 7, strict=False)
+            else:
+                script.bubble(lane)
+    script.settle()
+    script.model.pending = []
+    for mac in load[:400]:
+        script.model.learner.master_install(FID_A, mac, 7)
+    for mac in load[:400:7]:
+        probe(script, mac)
+    # the refreshed station was cleared once and learned again into the same way with a hit
+    script.model.learner.master_install(FID_A, refreshed, 6)
+    script.check_tables(victim_set, [0, 1])
+    check_lane_counters(script)
+    script.end()
+
+
+# WORKLOAD
+
+def test_workload(script, slots=3600, new_every=4, seed=7):
+    rng = random.Random(seed)
+    standard_config(script)
+    for lane in (0, 2):
+        script.wr(lane, LANE_CTRL, 1, nowait=True)
+        for pcp in range(8):
+            script.wr(lane, LANE_THRESH + pcp, 100, nowait=True)
+    script.rsync()
+    for pcp in range(8):
+        script.qd(0, pcp, 50 if pcp < 4 else 150)
+        script.qd(2, pcp, 150 if pcp < 4 else 50)
+
+    # warm-up: one new station a slot across the lanes, so nothing is dropped
+    known = []
+    for number in range(96):
+        port = rng.randrange(48)
+        known.append((station(0xC00 + number, salt=0x0C), port))
+    for number, (mac, port) in enumerate(known + known):
+        lane = number % LANES
+        for other in range(LANES):
+            if other == lane:
+                script.dsc(lane, BROADCAST, mac, VID_A if number < len(known) else VID_B, number % 8, port)
+            else:
+                script.bubble(other)
+    script.settle()
+
+    # sustained: all lanes every slot; one new station every few slots
+    fresh = []
+    born = {}
+    new_count = 0
+    for slot in range(slots):
+        newcomer_lane = (slot // new_every) % LANES if slot % new_every == 0 else None
+        for lane in range(LANES):
+            pcp = rng.randrange(8)
+            if lane == newcomer_lane:
+                mac = station(0xD000 + new_count, salt=0x0D)
+                port = rng.randrange(48)
+                new_count += 1
+                source = (mac, port)
+                born[mac] = slot
+            else:
+                source = rng.choice(known)
+            choice = rng.random()
+            settled = [entry for entry in fresh if slot - born[entry[0]] > 160]
+            if choice < 0.45:
+                destination = rng.choice(settled or known)[0]
+            elif choice < 0.7:
+                mates = [entry for entry in known if entry[1] == source[1] and entry[0] != source[0]]
+                destination = rng.choice(mates)[0] if mates else rng.choice(known)[0]
+            elif choice < 0.85:
+                destination = station(0xE000 + rng.randrange(4096), salt=0x0E)
+            else:
+                destination = BROADCAST
+            vid = VID_A if lane == newcomer_lane or rng.random() < 0.8 else VID_B
+            script.dsc(lane, destination, source[0], vid, pcp, source[1], window=True, strict=False)
+            if lane == newcomer_lane:
+                fresh.append(source)
+        # learn events become visible well after their slot
+        retire_before = slot - 150
+        script.model.pending = [event for event in script.model.pending if event.kind != 3]
+        while script.model.pending and born.get(script.model.pending[0].mac, -1) <= retire_before:
+            event = script.model.pending.pop(0)
+            script.model.learner.process(event)
+    script.settle()
+
+    # DR2: every new station was learned and nothing was dropped
+    for number, (mac, port) in enumerate(fresh):
+        script.dsc(number % LANES, mac, sa_free(number % LANES), VID_A, 0, 47)
+    script.settle()
+    script.rd(STOP_LEARNER, LEARNER_CNT_DROPPED)
+    script.rd(STOP_LEARNER, LEARNER_CNT_EVENTS)
+    check_lane_counters(script)
+    script.rd(STOP_TOP, TOP_CNT_RES0, res_slot=0)
+    script.rd(STOP_TOP, TOP_CNT_RES1, res_slot=1)
+    script.end()
+
+
+# REGISTER RING
+
+def test_ring(script):
+    # reset values of every stop
+    script.note(1)
+    with script.parallel():
+        for lane in range(LANES):
+            script.rd(lane, LANE_CTRL, nowait=True)
+            script.rd(lane, LANE_STATUS, nowait=True)
+            for pcp in range(8):
+                script.rd(lane, LANE_THRESH + pcp, nowait=True)
+            for counter in (LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN, LANE_CNT_FLOOD, LANE_CNT_LEARN):
+                script.rd(lane, counter, nowait=True)
+        for register in (LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
+                         LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
+                         LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED):
+            script.rd(STOP_LEARNER, register, nowait=True)
+        script.rd(STOP_TOP, TOP_ID, nowait=True)
+        script.rd(STOP_TOP, TOP_STATUS, nowait=True)
+        script.rd(STOP_TOP, TOP_CNT_RES0, res_slot=0, nowait=True)
+        script.rd(STOP_TOP, TOP_CNT_RES1, res_slot=1, nowait=True)
+    script.rsync()
+
+    # writes and reads of every writable register, undefined bits set
+    script.note(2)
+    with script.parallel():
+        for lane in range(LANES):
+            script.wr(lane, LANE_CTRL, 0xFFFF_FFFF, nowait=True)
+            script.rd(lane, LANE_CTRL, nowait=True)
+            for pcp in range(8):
+                script.wr(lane, LANE_THRESH + pcp, 0xABCD_0000 | (0x1111 * pcp + 0x10 * lane + 1), nowait=True)
+            for pcp in range(8):
+                script.rd(lane, LANE_THRESH + pcp, nowait=True)
+            script.wr(lane, TBL_INDEX, 0xFFFF_F000 | (0x5A5 + lane), nowait=True)
+            script.rd(lane, TBL_INDEX, nowait=True)
+            script.wr(lane, TBL_DATA_LO, 0x1234_5678 + lane, nowait=True)
+            script.wr(lane, TBL_DATA_HI, 0x8765_4321 - lane, nowait=True)
+            script.rd(lane, TBL_DATA_LO, nowait=True)
+            script.rd(lane, TBL_DATA_HI, nowait=True)
+            script.wr(lane, LANE_CTRL, 0, nowait=True)
+            script.rd(lane, LANE_CTRL, nowait=True)
+            # read-only registers ignore writes
+            script.wr(lane, LANE_STATUS, 0, nowait=True)
+            script.rd(lane, LANE_STATUS, nowait=True)
+            script.wr(lane, LANE_CNT_FLOOD, 0x55, nowait=True)
+            script.rd(lane, LANE_CNT_FLOOD, nowait=True)
+        script.wr(STOP_LEARNER, LEARNER_AGE_PERIOD, 0xFFFF_FFF0, nowait=True)
+        script.rd(STOP_LEARNER, LEARNER_AGE_PERIOD, nowait=True)
+        script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0x0001_2345, nowait=True)
+        script.rd(STOP_LEARNER, LEARNER_MOVE_REFILL, nowait=True)
+        script.wr(STOP_LEARNER, LEARNER_MOVE_DEPTH, 0x13, nowait=True)
+        script.rd(STOP_LEARNER, LEARNER_MOVE_DEPTH, nowait=True)
+        script.wr(STOP_LEARNER, LEARNER_MOVE_DEPTH, 4, nowait=True)
+        script.wr(STOP_LEARNER, TBL_INDEX, 0xABC, nowait=True)
+        script.rd(STOP_LEARNER, TBL_INDEX, nowait=True)
+        script.wr(STOP_LEARNER, TBL_DATA_LO, 0xCAFE_F00D, nowait=True)
+        script.wr(STOP_LEARNER, TBL_DATA_HI, 0x0BAD_BEEF, nowait=True)
+        script.rd(STOP_LEARNER, TBL_DATA_LO, nowait=True)
+        script.rd(STOP_LEARNER, TBL_DATA_HI, nowait=True)
+        script.wr(STOP_LEARNER, LEARNER_CNT_AGED, 7, nowait=True)
+        script.rd(STOP_LEARNER, LEARNER_CNT_AGED, nowait=True)
+        script.wr(STOP_LEARNER, LEARNER_STATUS, 0, nowait=True)
+        script.rd(STOP_LEARNER, LEARNER_STATUS, nowait=True)
+        script.wr(STOP_TOP, TOP_ID, 0, nowait=True)
+        script.rd(STOP_TOP, TOP_ID, nowait=True)
+        script.wr(STOP_TOP, TOP_STATUS, 0, nowait=True)
+        script.rd(STOP_TOP, TOP_STATUS, nowait=True)
+    script.rsync()
+
+    # unmapped addresses and a station replica write give errors
+    script.note(3)
+    with script.parallel():
+        for stop in range(6):
+            for addr in (0x0006, 0x0040, 0x7FFF, 0xFFFF):
+                script.rd(stop, addr, nowait=True)
+                script.wr(stop, addr, 0x1, nowait=True)
+        for lane in range(LANES):
+            script.wr(lane, TBL_INDEX, 0x123, nowait=True)
+            script.wr(lane, TBL_CMD, TABLE_STATION | 0x100, nowait=True)
+    script.rsync()
+
+    # VLAN writes keep the other entries of their row; both VLAN macros and the row ends
+    script.note(4)
+    with script.parallel():
+        for lane in range(LANES):
+            for vid in list(range(8, 16)) + [0, 7, 2048, 2055, 4095]:
+                script.vlan(lane, vid, (vid * 7 + lane) & 0xFF, (vid * 3 + 1) & 0xFF)
+        for lane in range(LANES):
+            for vid in list(range(8, 16)) + [0, 7, 2048, 2055, 4095, 16, 2047]:
+                script.read_vlan(lane, vid)
+    script.rsync()
+    # overwrite one entry of a row and read the whole row again
+    with script.parallel():
+        for lane in range(LANES):
+            script.vlan(lane, 12, 0xEE, 0x77)
+            for vid in range(8, 16):
+                script.read_vlan(lane, vid)
+    script.rsync()
+
+    # flood rows
+    with script.parallel():
+        for lane in range(LANES):
+            for group, mask in ((0, 0x0000_FFFF_0000_FFFF), (1, 0x0123_4567_89AB_CDEF), (255, 0xFFFF_FFFF_FFFF_FFFF)):
+                script.flood(lane, group, mask ^ lane)
+            for group in (0, 1, 2, 255):
+                script.read_flood(lane, group)
+    script.rsync()
+
+    # station replica and master reads after learning through traffic
+    script.note(5)
+    script.configure({VID_A: (FID_A, 1)}, {1: ALL_PORTS})
+    stations = [(station(0x1000 + k), k) for k in range(4)]
+    learn(script, stations, lanes=[0, 1, 2, 3])
+    for mac, _ in stations:
+        script.check_tables(set_hash(FID_A, mac), [0, 1])
+
+    # a busy stop answers a second request in its own flit and does not carry it out
+    script.note(6)
+    for stop in range(6):
+        register = LANE_THRESH if stop < 4 else (LEARNER_AGE_PERIOD if stop == STOP_LEARNER else TOP_ID)
+        script.wr(stop, register, 0x0000_0055, nowait=True)
+        script.ring_raw(stop, True, register, 0x0000_00AA, allow=ALLOW_BUSY, same_flit=True, nowait=True,
+                        force=True)
+        script.rsync()
+        script.rd(stop, register)
+    # a read behind a read
+    for stop in range(6):
+        script.rd(stop, LANE_STATUS if stop < 4 else 1, nowait=True)
+        script.ring_raw(stop, False, 1, allow=ALLOW_BUSY, same_flit=True, nowait=True, force=True)
+        script.rsync()
+
+    # responses wait for an empty flit
+    script.note(7)
+    for stop in range(6):
+        script.rd(stop, 1, nowait=True)
+    script.fill(60)
+    script.rsync()
+    script.rd(0, LANE_CTRL, nowait=True)
+    script.fill(40)
+    script.rd(5, TOP_ID, nowait=True)
+    script.fill(3)
+    script.rd(STOP_LEARNER, LEARNER_MOVE_DEPTH, nowait=True)
+    script.fill(25)
+    script.rsync()
+
+    # requests to all stops back to back
+    for round_number in range(4):
+        for stop in (5, 4, 3, 2, 1, 0):
+            script.rd(stop, 1, nowait=True)
+    script.rsync()
+    script.end()
+
+
+# RESETS
+
+def ring_traffic(script):
+    """Requests to every stop without waiting, so that some are in flight at a reset."""
+    for stop in (0, 4, 5, 1, 2, 3):
+        script.rd(stop, 0 if stop != STOP_TOP else TOP_ID, nowait=True)
+
+
+def lane_streams(script, count, vid=VID_A, da=None):
+    for lane in range(LANES):
+        script.stream(lane, count, da if da is not None else station(0x100), sa_free(lane), vid, lane, 40 + lane)
+
+
+def test_ring_reset(script):
+    standard_config(script)
+    learn(script, [(station(0x100), 5)])
+
+    # ring reset in mid-traffic: lookups and learning go on
+    script.note(1)
+    lane_streams(script, 300)
+    fresh = [(station(0x1100 + k), 6 + k) for k in range(6)]
+    ring_traffic(script)
+    script.wait(100)
+    script.ring_reset(length_ps=40000, offset_ps=300)
+    ring_traffic(script)
+    script.rsync()
+    script.drain()
+    learn(script, fresh)
+    script.ring_reset(length_ps=16000, offset_ps=700)
+    for mac, _ in fresh:
+        probe(script, mac)
+    script.drain()
+    check_lane_counters(script)
+
+    # a ring reset in each cycle of a register write's handshake
+    script.note(2)
+    stops = [0, 1, STOP_LEARNER, 2, 3, STOP_TOP]
+    for delay in range(0, 64):
+        stop = stops[delay % len(stops)]
+        if stop < 4:
+            register, mask = LANE_THRESH + delay % 8, 0xFFFF
+        else:
+            register, mask = (LEARNER_AGE_PERIOD, MASK32) if stop == STOP_LEARNER else (TOP_ID, MASK32)
+        old = script.model.ring(stop, False, register, 0)[1]
+        new = old if stop == STOP_TOP else 0x100 + delay
+        script.ring_raw(stop, True, register, new, allow=ALLOW_DONE | ALLOW_NONE, launch_sync=True, nowait=True)
+        script.wait(delay)
+        script.ring_reset(length_ps=16000, offset_ps=(delay * 137) % 1000)
+        # the first request after the stops leave reset; the write is done or dropped
+        script.ring_raw(stop, False, register, allow=ALLOW_DONE, expect=old, mask=mask, alternate=new)
+        script.wr(stop, register, new)
+    script.rsync()
+
+    # a ring reset while a table write is under way
+    for delay in range(0, 44, 3):
+        lane = delay % LANES
+        vid = 100 + delay
+        script.wr(lane, TBL_DATA_LO, (FID_B << 0) | (2 << 8))
+        script.wr(lane, TBL_INDEX, vid)
+        script.ring_raw(lane, True, TBL_CMD, 0x100, allow=ALLOW_DONE | ALLOW_NONE, launch_sync=True, nowait=True)
+        script.wait(delay)
+        script.ring_reset(length_ps=16000, offset_ps=(delay * 211) % 1000)
+        script.wr(lane, TBL_INDEX, vid)
+        script.wr(lane, TBL_CMD, TABLE_VLAN)
+        script.ring_raw(lane, False, TBL_DATA_LO, allow=ALLOW_DONE, expect=0, mask=0xFFFF,
+                        alternate=FID_B | (2 << 8))
+        # the lane then uses a known mapping
+        script.vlan(lane, vid, FID_B, 2)
+        script.rsync()
+    script.end()
+
+
+def recover(script):
+    """First accesses after a core reset: a descriptor in the first ready cycle, then the ring."""
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), sa_free(lane), VID_A, lane, 40 + lane)
+    # during the table clear the stops answer with errors in the request's own flit
+    script.ring_raw(STOP_TOP, False, TOP_ID, allow=ALLOW_ERROR, same_flit=True)
+    script.wait_ready(ring_cycles=0)
+    script.ring_raw(STOP_TOP, False, TOP_STATUS, allow=ALLOW_DONE | ALLOW_ERROR, expect=0x1F, mask=0x1F)
+    script.poll(STOP_TOP, TOP_STATUS, 0x1F, 0x1F)
+
+
+def test_core_reset(script):
+    standard_config(script)
+    stations = [(station(0x2000 + k), 4 + k) for k in range(8)]
+    learn(script, stations, lanes=[0, 1, 2, 3])
+
+    # DR4: core reset in mid-traffic with learning and replica writes in flight
+    script.note(1)
+    touched = []
+    for slot in range(40):
+        for lane in range(LANES):
+            mac = station(0x2100 + 4 * slot + lane)
+            touched.append(mac)
+            script.dsc(lane, stations[slot % 8][0], mac, VID_A, 0, 20 + lane, strict=False)
+    ring_traffic(script)
+    script.model.pending = []
+    script.core_reset(length_ps=20000, offset_ps=400, wait_ready=False)
+    recover(script)
+
+    # every table is clear and every replica equals the master
+    script.note(2)
+    for mac in touched[-16:] + [mac for mac, _ in stations[:4]]:
+        script.check_tables(set_hash(FID_A, mac), [0])
+    for mac, _ in stations:
+        probe(script, mac)
+    script.drain()
+    check_lane_counters(script)
+    check_learner_counters(script)
+
+    # the tables fill again and the replicas follow the master
+    standard_config(script)
+    learn(script, stations, lanes=[0, 1, 2, 3])
+    for mac, _ in stations:
+        probe(script, mac)
+    for mac, _ in stations[:3]:
+        script.check_tables(set_hash(FID_A, mac), [0, 1])
+    for mac in touched[-8:]:
+        script.compare_replicas(set_hash(FID_A, mac), [0, 1])
+
+    # a core reset in each cycle of a register write's handshake, every stop in turn
+    script.note(3)
+    stops = [0, 1, STOP_LEARNER, 2, 3, STOP_TOP]
+    for delay in range(0, 64):
+        stop = stops[delay % len(stops)]
+        register = LANE_THRESH + 1 if stop < 4 else (LEARNER_AGE_PERIOD if stop == STOP_LEARNER else TOP_ID)
+        script.ring_raw(stop, True, register, 0x3000 + delay, allow=ALLOW_DONE | ALLOW_ERROR | ALLOW_NONE,
+                        launch_sync=True, nowait=True)
+        script.wait(delay)
+        script.core_reset(length_ps=16000, offset_ps=(delay * 173) % 1000, wait_ready=False)
+        recover(script)
+        script.rd(stop, register)
+    script.rsync()
+
+    # a core reset during an aging sweep and a flush
+    script.note(4)
+    standard_config(script)
+    learn(script, stations, lanes=[0, 1, 2, 3])
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.wait(600)
+    script.core_reset(length_ps=16000, offset_ps=250, wait_ready=False)
+    recover(script)
+    script.rd(STOP_LEARNER, LEARNER_STATUS, mask=0x3)
+    for mac, _ in stations[:4]:
+        script.check_tables(set_hash(FID_A, mac), [0])
+    script.end()
+
+
+def test_reset_min(script):
+    standard_config(script)
+    learn(script, [(station(0x100), 5)])
+
+    # core resets of the minimum length at every phase of the slot and of the ring
+    script.note(1)
+    for phase in range(12):
+        lane_streams(script, 400)
+        ring_traffic(script)
+        script.wait(20 + 5 * phase)
+        script.core_reset(length_ps=16000, offset_ps=(phase * 330) % 1000, wait_ready=False)
+        recover(script)
+        ring_traffic(script)
+        lane_streams(script, 30, vid=VID_A)
+        script.drain()
+        script.rsync()
+    standard_config(script)
+    learn(script, [(station(0x100), 5)])
+
+    # ring resets of the minimum length with traffic and ring requests in flight
+    script.note(2)
+    for phase in range(12):
+        lane_streams(script, 200)
+        ring_traffic(script)
+        script.wait(3 + 7 * phase)
+        script.ring_reset(length_ps=16000, offset_ps=(phase * 290) % 1000)
+        ring_traffic(script)
+        script.rsync()
+        script.drain()
+
+    # both resets together at the minimum length
+    script.note(3)
+    for phase in range(8):
+        lane_streams(script, 300)
+        ring_traffic(script)
+        script.wait(11 + 13 * phase)
+        script.both_reset(core_ps=16000, ring_ps=16000, offset_ps=(phase * 410) % 1000, wait_ready=False)
+        recover(script)
+        ring_traffic(script)
+        script.rsync()
+        script.drain()
+    standard_config(script)
+    learn(script, [(station(0x100), 5), (station(0x101), 9)], lanes=[1, 2])
+    probe(script, station(0x100))
+    probe(script, station(0x101))
+    script.drain()
+    check_lane_counters(script)
+    script.end()
+
+
+# WHERE REQUESTS MEET
+
+def test_protocol(script):
+    standard_config(script)
+    base = [(station(0x100), 5), (station(0x101), 9)]
+    learn(script, base, lanes=[0, 1])
+
+    # a VLAN entry rewritten while lookups read it: whole old or whole new entry, then new
+    script.note(1)
+    before = script.model.copy()
+    with script.parallel():
+        for lane in range(LANES):
+            script.vlan(lane, VID_C, FID_A, 1)
+    after = script.model.copy()
+    with script.concurrent():
+        for slot in range(120):
+            for lane in range(LANES):
+                script.dsc_either(lane, station(0x100), sa_free(lane), VID_C, slot % 8, 40 + lane, before, after)
+    script.rsync()
+    script.drain()
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), sa_free(lane), VID_C, 0, 40 + lane)
+    script.drain()
+
+    # a replica row write and lookups of the same set: old or new row
+    script.note(2)
+    newcomer = mac_in_set(set_hash(FID_A, station(0x100)), FID_A, station(0x1200))
+    before = script.model.copy()
+    script.dsc(0, station(0x101), newcomer, VID_A, 0, 9)
+    after = script.model.copy()
+    after.settle()
+    for slot in range(100):
+        for lane in range(1, LANES):
+            script.dsc_either(lane, newcomer, sa_free(lane), VID_A, 1, 40 + lane, before, after)
+            script.dsc_either(lane, station(0x100), sa_free(lane), VID_A, 2, 40 + lane, before, after)
+        script.bubble(0)
+    script.settle()
+    probe(script, newcomer)
+    probe(script, station(0x100))
+
+    # two lanes learn one station in one slot from different ports: one entry, moved to the second
+    script.note(3)
+    twin = station(0x1300)
+    script.dsc(0, station(0x101), twin, VID_A, 0, 11)
+    script.dsc(1, station(0x101), twin, VID_A, 0, 12, strict=False)
+    script.model.pending = []
+    first_11 = script.model.copy()
+    first_12 = script.model.copy()
+    for model, order in ((first_11, (11, 12)), (first_12, (12, 11))):
+        for port in order:
+            model.learner.process(LearnEvent(LEARN_NEW, FID_A, twin, port))
+    script.settle()
+    script.model = first_11
+    for lane in range(LANES):
+        script.dsc_either(lane, twin, sa_free(lane), VID_A, 0, 40, first_11, first_12)
+    script.drain()
+    script.rd(STOP_LEARNER, LEARNER_CNT_EVENTS)
+    # the table is left as one of the two; a delete-free flush of port 11 and 12 makes it known again
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_FID | (FID_A << 16))
+    script.model.learner.flush(FLUSH_FID, 0, FID_A)
+    script.wait_learner_idle()
+    learn(script, base, lanes=[0, 1])
+
+    # a flush step and an event on one set: both take effect
+    script.note(4)
+    shared_set = 0x21
+    flushed = [mac_in_set(shared_set, FID_A, 0x1400 + k) for k in range(3)]
+    learn(script, [(mac, 5) for mac in flushed])
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (5 << 8))
+    script.model.learner.flush(FLUSH_PORT, 5, 0)
+    arrivals = [mac_in_set(shared_set, FID_A, 0x1480 + k) for k in range(3)]
+    with script.concurrent():
+        for number, mac in enumerate(arrivals):
+            script.dsc(number, station(0x101), mac, VID_A, 0, 7, strict=False)
+            script.wait(600)
+    script.model.pending = []
+    script.wait_learner_idle()
+    script.settle()
+    for mac in arrivals:
+        script.model.learner.master_install(FID_A, mac, 7)
+    for mac in flushed + arrivals:
+        probe(script, mac)
+    script.drain()
+
+    # a static write and a queued event for the same key: the result is the static entry
+    script.note(5)
+    busy = [station(0x1680 + k, salt=0x16) for k in range(4 * 20)]
+    crowded = {set_hash(FID_A, mac) for mac in busy + arrivals + flushed}
+    keyed = mac_in_set(min(set(range(256)) - crowded), FID_A, 0x1600)
+    for slot in range(20):
+        for lane in range(LANES):
+            mac = keyed if (slot, lane) == (10, 0) else busy[4 * slot + lane]
+            script.dsc(lane, station(0x101), mac, VID_A, 0, 24 + lane, strict=False)
+    script.model.pending = []
+    script.static(FID_A, keyed, 30)
+    script.settle()
+    probe(script, keyed)
+    script.read_age(set_hash(FID_A, keyed), script.model.learner.find(FID_A, keyed))
+    script.rsync()
+    # new stations on every lane in every slot overflow the queue; drops are counted and every
+    # station is learned when it is sent again
+    script.note(6)
+    events_before = script.model.learner.counters[LEARNER_CNT_EVENTS]
+    flood_in = [station(0x1500 + k, salt=0x15) for k in range(4 * 150)]
+    for slot in range(150):
+        for lane in range(LANES):
+            script.dsc(lane, station(0x101), flood_in[4 * slot + lane], VID_A, 0, 20 + lane, strict=False)
+    script.model.pending = []
+    script.settle()
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_DROPPED, expect=600 - 150 - 60, mask=MASK32, at_least=True)
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, expect=events_before + 140, mask=MASK32, at_least=True)
+    for number, mac in enumerate(flood_in):
+        for lane in range(LANES):
+            if lane == number % LANES:
+                script.dsc(lane, station(0x101), mac, VID_A, 0, 20 + lane, strict=False)
+            else:
+                script.bubble(lane)
+    script.model.pending = []
+    script.settle()
+    for number, mac in enumerate(flood_in):
+        script.model.learner.master_install(FID_A, mac, 20 + number % LANES)
+    for mac in flood_in[::9]:
+        probe(script, mac)
+    script.drain()
+    for counter in (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED):
+        script.model.uncertain.add((STOP_LEARNER, counter))
+
+    # cases of the learner table protocol note
+    script.note(7)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.model.learner.flush(FLUSH_ALL, 0, 0)
+    script.wait_learner_idle()
+    learn(script, base, lanes=[0, 1])
+
+    # back-to-back row writes of one set reach every lane in order
+    burst_set = 0x5D
+    burst = [mac_in_set(burst_set, FID_A, 0x1B00 + k) for k in range(8)]
+    for number, mac in enumerate(burst):
+        script.dsc(1, station(0x101), mac, VID_A, 0, 33 + number % LANES)
+    script.settle()
+    for mac in burst:
+        probe(script, mac)
+    script.drain()
+    script.compare_replicas(burst_set, range(9))
+
+    # a static delete of a dynamic key changes nothing
+    script.static(FID_A, burst[0], 9, delete=True)
+    script.settle()
+    probe(script, burst[0])
+    script.drain()
+
+    # a stale refresh or move from the lanes while a full set replaces its only dynamic entry
+    full_set = 0x6A
+    walls = [mac_in_set(full_set, FID_A, 0x1C00 + k) for k in range(WAYS - 1)]
+    for number, mac in enumerate(walls):
+        script.static(FID_A, mac, number)
+    script.settle()
+    older = mac_in_set(full_set, FID_A, 0x1C40)
+    newer = mac_in_set(full_set, FID_A, 0x1C41)
+    learn(script, [(older, 3)])
+    script.stream(1, 6, station(0x101), older, VID_A, 0, 3)
+    script.stream(2, 6, station(0x101), older, VID_A, 0, 4)
+    script.dsc(0, station(0x101), newer, VID_A, 0, 5, strict=False)
+    script.model.pending = []
+    script.settle()
+    for mac in walls:
+        probe(script, mac, lanes=[walls.index(mac) % LANES])
+    script.drain()
+    # whichever of the two holds the dynamic way, every replica equals the master
+    script.compare_replicas(full_set, range(WAYS))
+    for counter in (LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED):
+        script.model.uncertain.add((STOP_LEARNER, counter))
+
+    # refreshes streaming through aging sweeps: master, age codes and replicas still agree
+    swept = mac_in_set(0x7B, FID_A, 0x1D00)
+    learn(script, [(swept, 6)])
+    script.wr(STOP_LEARNER, LEARNER_AGE_PERIOD, 2100)
+    script.wr(STOP_LEARNER, LEARNER_CTRL, 1)
+    script.stream(3, 2400, BROADCAST, swept, VID_A, 0, 6)
+    script.drain()
+    script.wr(STOP_LEARNER, LEARNER_CTRL, 0)
+    script.wait_learner_idle()
+    script.settle()
+    probe(script, swept)
+    script.drain()
+    script.compare_replicas(0x7B, range(2))
+    for counter in (LEARNER_CNT_AGED,):
+        script.model.uncertain.add((STOP_LEARNER, counter))
+
+    for lane in range(LANES):
+        script.model.uncertain.add((lane, LANE_CNT_LEARN))
+    check_lane_counters(script)
+    script.end()
+
+
+# REVIEW CASES
+
+def test_review(script):
+    standard_config(script)
+    home = [(station(0x100), 5), (station(0x101), 9)]
+    learn(script, home, lanes=[0, 1])
+
+    # 1: a refresh never changes a static code ...
+    script.note(1)
+    racer = station(0x1700)
+    learn(script, [(racer, 6)])
+    script.stream(1, 300, station(0x100), racer, VID_A, 1, 6)
+    script.wait(200)
+    script.static(FID_A, racer, 6)
+    script.settle()
+    script.read_age(set_hash(FID_A, racer), 0)
+    script.rsync()
+    script.model.uncertain.add((1, LANE_CNT_LEARN))
+    # ... nor an invalid one: refreshes stream while a flush clears the entry, which is then
+    # learned again into the same way
+    lonely_set = 0x66
+    lonely = mac_in_set(lonely_set, FID_A, 0x1710)
+    learn(script, [(lonely, 8)])
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (8 << 8))
+    with script.concurrent():
+        script.stream(2, 2400, station(0x101), lonely, VID_A, 2, 8)
+    script.wait_learner_idle()
+    script.settle()
+    script.model.learner.master_install(FID_A, lonely, 8)
+    script.model.uncertain.add((2, LANE_CNT_LEARN))
+    script.check_tables(lonely_set, [0, 1])
+
+    # 2: a group source address is never learned
+    script.note(2)
+    group_source = 0x0100_0000_0077
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), group_source, VID_A, 0, 10 + lane)
+    script.settle()
+    probe(script, group_source)
+    script.read_master(set_hash(FID_A, group_source), 0)
+    script.rsync()
+
+    # 3: a move or new never overwrites a static entry
+    script.note(3)
+    fixed = station(0x1720)
+    script.static(FID_A, fixed, 12)
+    script.settle()
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), fixed, VID_A, 0, 13 + lane)
+    script.settle()
+    probe(script, fixed)
+    script.check_tables(set_hash(FID_A, fixed), [0])
+
+    # 4: a flush completes while one lane learns a new station every frame, and learning goes on
+    script.note(4)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.model.learner.flush(FLUSH_ALL, 0, 0)
+    events_before = script.model.learner.counters[LEARNER_CNT_EVENTS]
+    load = [station(0x1800 + k, salt=0x18) for k in range(4100)]
+    with script.concurrent():
+        for mac in load:
+            script.dsc(0, BROADCAST, mac, VID_A, 0, 30, strict=False)
+    script.model.pending = []
+    script.wait(300)
+    script.rd(STOP_LEARNER, LEARNER_STATUS, mask=0x2)
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, expect=events_before + 1800, mask=MASK32,
+                    at_least=True)
+    for counter in (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED):
+        script.model.uncertain.add((STOP_LEARNER, counter))
+    script.model.uncertain.add((0, LANE_CNT_LEARN))
+    script.settle()
+    script.model.learner.flush(FLUSH_ALL, 0, 0)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.wait_learner_idle()
+    later = [(station(0x1900 + k), 31 + k % 4) for k in range(12)]
+    learn(script, later, lanes=[0, 1, 2, 3])
+    for mac, _ in later:
+        probe(script, mac)
+
+    # 5: fid 0 floods with an empty mask and learns nothing
+    script.note(5)
+    stranger = station(0x1A00)
+    for lane in range(LANES):
+        script.dsc(lane, station(0x100), stranger, VID_NONE, lane, 20 + lane)
+    script.settle()
+    probe(script, stranger, vid=VID_NONE)
+    probe(script, stranger)
+    script.read_master(set_hash(0, stranger), 0)
+    script.rsync()
+
+    # 6: a second request to a busy stop is answered busy and not carried out, and completed
+    # responses wait for an empty flit
+    script.note(6)
+    script.wr(0, LANE_THRESH, 0x21, nowait=True)
+    script.ring_raw(0, True, LANE_THRESH, 0x42, allow=ALLOW_BUSY, same_flit=True, nowait=True, force=True)
+    script.fill(50)
+    script.rsync()
+    script.rd(0, LANE_THRESH)
+    for stop in range(6):
+        script.rd(stop, 1, nowait=True)
+    script.fill(80)
+    script.rsync()
+
+    check_lane_counters(script)
+    check_learner_counters(script)
+    script.end()
+
+
+TESTS = {
+    "forward": test_forward,
+    "learn": test_learn,
+    "static_aging": test_static_aging,
+    "flush": test_flush,
+    "workload": test_workload,
+    "ring": test_ring,
+    "ring_reset": test_ring_reset,
+    "core_reset": test_core_reset,
+    "reset_min": test_reset_min,
+    "protocol": test_protocol,
+    "review": test_review,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the command streams of the testbench.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("tests", nargs="*")
+    options = parser.parse_args()
+    out = pathlib.Path(options.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in options.tests or TESTS:
+        script = Script(name, GENERATOR)
+        TESTS[name](script)
+        script.write(out / f"{name}.hex")
+        print(f"{name}: {len(script.words)} commands")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,121 @@
+import unittest
+
+from bench_script import mac_in_set
+from rrp_model import (
+    Model, Descriptor, LearnEvent, ScenarioError, set_hash, KIND_UNICAST, KIND_HAIRPIN, KIND_FLOOD,
+    LEARN_NEW, LEARN_MOVE, LEARN_REFRESH, AGE_HIT, AGE_VALID, AGE_STATIC, AGE_INVALID, WAYS,
+    LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED, LEARNER_CNT_AGED,
+    FLUSH_PORT)
+
+STATION = 0x0200_0000_0100
+OTHER = 0x0200_0000_0200
+
+
+def configured():
+    model = Model()
+    for lane in model.lanes:
+        lane.vlan[10] = (1, 1)
+        lane.flood[1] = (1 << 48) - 1
+    return model
+
+
+class Forwarding(unittest.TestCase):
+    def test_set_hash_folds_seven_bytes(self):
+        self.assertEqual(set_hash(0x01, 0x0102_0304_0506), 0x01 ^ 0x01 ^ 0x02 ^ 0x03 ^ 0x04 ^ 0x05 ^ 0x06)
+
+    def test_unicast_hairpin_flood(self):
+        model = configured()
+        model.learner.process(LearnEvent(LEARN_NEW, 1, STATION, 5))
+        result, event = model.decide(0, Descriptor(STATION, OTHER, 10, 2, 9, 7))
+        self.assertEqual((result.kind, result.mask, event.kind), (KIND_UNICAST, 1 << 5, LEARN_NEW))
+        result, _ = model.decide(0, Descriptor(STATION, OTHER, 10, 2, 5, 7))
+        self.assertEqual((result.kind, result.mask), (KIND_FLOOD, ((1 << 48) - 1) & ~(1 << 5)))
+        model.lanes[0].relay_en = 1
+        model.lanes[0].thresh[2] = 4
+        model.lanes[0].depth[2] = 3
+        result, _ = model.decide(0, Descriptor(STATION, OTHER, 10, 2, 5, 7))
+        self.assertEqual((result.kind, result.mask), (KIND_HAIRPIN, 1 << 5))
+        model.lanes[0].depth[2] = 4
+        self.assertEqual(model.decide(0, Descriptor(STATION, OTHER, 10, 2, 5, 7))[0].kind, KIND_FLOOD)
+
+    def test_fid_zero_and_group_source(self):
+        model = configured()
+        result, event = model.decide(1, Descriptor(STATION, OTHER, 11, 0, 3, 1))
+        self.assertEqual((result.kind, result.mask, event), (KIND_FLOOD, 0, None))
+        _, event = model.decide(1, Descriptor(STATION, 0x0100_0000_0001, 10, 0, 3, 1))
+        self.assertIsNone(event)
+
+    def test_learn_kinds(self):
+        model = configured()
+        model.learner.process(LearnEvent(LEARN_NEW, 1, OTHER, 3))
+        self.assertEqual(model.decide(0, Descriptor(STATION, OTHER, 10, 0, 3, 1))[1].kind, LEARN_REFRESH)
+        self.assertEqual(model.decide(0, Descriptor(STATION, OTHER, 10, 0, 4, 1))[1].kind, LEARN_MOVE)
+        model.learner.add_static(1, OTHER, 3)
+        self.assertIsNone(model.decide(0, Descriptor(STATION, OTHER, 10, 0, 4, 1))[1])
+
+
+class Learning(unittest.TestCase):
+    def test_victim_order(self):
+        model = configured()
+        macs = [mac_in_set(0x40, 1, number) for number in range(WAYS + 1)]
+        for mac in macs[:WAYS]:
+            model.learner.process(LearnEvent(LEARN_NEW, 1, mac, 2))
+        model.learner.age[0x40][6] = AGE_VALID
+        model.learner.process(LearnEvent(LEARN_NEW, 1, macs[WAYS], 2))
+        self.assertEqual(model.learner.find(1, macs[WAYS]), 6)
+
+    def test_round_robin_victim_is_left_to_the_scenario(self):
+        model = configured()
+        for number in range(WAYS):
+            model.learner.process(LearnEvent(LEARN_NEW, 1, mac_in_set(0x41, 1, number), 2))
+        with self.assertRaises(ScenarioError):
+            model.learner.process(LearnEvent(LEARN_NEW, 1, mac_in_set(0x41, 1, 99), 2))
+
+    def test_static_set_full_and_blocked(self):
+        model = configured()
+        for number in range(WAYS):
+            model.learner.add_static(1, mac_in_set(0x42, 1, number), 1)
+        model.learner.process(LearnEvent(LEARN_NEW, 1, mac_in_set(0x42, 1, 50), 2))
+        model.learner.process(LearnEvent(LEARN_MOVE, 1, mac_in_set(0x42, 1, 3), 2))
+        counters = model.learner.counters
+        self.assertEqual((counters[LEARNER_CNT_SET_FULL], counters[LEARNER_CNT_STATIC_BLOCKED]), (1, 1))
+        self.assertEqual(model.learner.age[0x42], [AGE_STATIC] * WAYS)
+
+    def test_move_tokens(self):
+        model = configured()
+        for number in range(5):
+            model.learner.process(LearnEvent(LEARN_NEW, 1, OTHER + number, 3))
+        for number in range(5):
+            model.learner.process(LearnEvent(LEARN_MOVE, 1, OTHER + number, 46))
+        self.assertEqual(model.learner.counters[LEARNER_CNT_MOVE_LIMITED], 1)
+        self.assertEqual(model.lookup(1, OTHER + 4).port, 3)
+
+    def test_refresh_sweep_flush(self):
+        model = configured()
+        model.learner.process(LearnEvent(LEARN_NEW, 1, OTHER, 3))
+        model.learner.add_static(1, STATION, 4)
+        index = set_hash(1, OTHER)
+        model.learner.sweep()
+        self.assertEqual(model.learner.age[index][0], AGE_VALID)
+        model.learner.refresh(LearnEvent(LEARN_REFRESH, 1, OTHER, 3))
+        self.assertEqual(model.learner.age[index][0], AGE_HIT)
+        model.learner.sweep()
+        model.learner.sweep()
+        self.assertEqual((model.learner.age[index][0], model.learner.counters[LEARNER_CNT_AGED]), (AGE_INVALID, 1))
+        model.learner.refresh(LearnEvent(LEARN_REFRESH, 1, OTHER, 3))
+        self.assertEqual(model.learner.age[index][0], AGE_INVALID)
+        model.learner.flush(FLUSH_PORT, 4, 0)
+        self.assertEqual(model.lookup(1, STATION).port, 4)
+
+    def test_strict_send_refuses_a_race(self):
+        model = configured()
+        model.send(0, Descriptor(STATION, OTHER, 10, 0, 3, 1))
+        with self.assertRaises(ScenarioError):
+            model.send(1, Descriptor(OTHER, STATION, 10, 0, 4, 2))
+        self.assertEqual(model.learner.age[set_hash(1, OTHER)][0], AGE_INVALID)
+        model.settle()
+        self.assertEqual(model.learner.age[set_hash(1, OTHER)][0], AGE_HIT)
+
+
+if __name__ == "__main__":
+    unittest.main()
