@@ -2,6 +2,7 @@
 
 include tools/sim.mk
 include tools/flow.mk
+include tools/ownchecks.mk
 
 SYNTH := gatesyn
 EQCHECK := eqcheck
