@@ -15,3 +15,4 @@ include mk/flow.mk
 include mk/top.mk
 include mk/backend.mk
 include mk/ownchecks.mk
+include mk/ci.mk

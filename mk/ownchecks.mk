@@ -1,54 +1,72 @@
 # OWN SIGN-OFF CHECKS
 # Scan shift simulation and the targets that sign-off does not measure. Both read finished
-# layouts and start no layout run: make place-LEVEL first.
+# layouts and start no layout run, so make place-LEVEL comes first.
 
 OWNCHECKS_DIR := $(BUILD)/ownchecks
-SCAN_STAGE ?= detail_place
-SCAN_LEVELS := rrp_lane rrp_learner rrp_top
+CHECK_STAGE ?= detail_place
+CHECK_LEVELS := rrp_lane rrp_learner rrp_top
 SCAN_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MACRO_MODELS = $(sort $(wildcard macros/*.v))
 SCAN_BLOCK_LEFS = $(foreach partition,$(PARTITIONS),$(call abstract_lef,$(partition)))
 
-scan_def_of = $(BUILD)/$(1)/$(if $(filter final,$(SCAN_STAGE)),final/final.def,detail_place.def)
-scan_netlist_of = $(OWNCHECKS_DIR)/$(1)/$(SCAN_STAGE).v
+layout_def_of = $(BUILD)/$(1)/$(if $(filter final,$(CHECK_STAGE)),final/final.def,detail_place.def)
 scan_report_of = $(BUILD)/$(1)/reports/scan_chains.rpt
+scan_netlist_of = $(or $(SCAN_NETLIST_$(1)),$(OWNCHECKS_DIR)/$(1)/$(CHECK_STAGE).v)
+scan_block_netlist = $(or $(SCAN_NETLIST_$(2)),$(OWNCHECKS_DIR)/$(1)/$(2)_$(CHECK_STAGE).v)
 scan_lefs_of = $(if $(filter rrp_top,$(1)),$(SCAN_BLOCK_LEFS))
 scan_clocks_of = $(if $(filter rrp_top,$(1)),clk ring_clk,clk)
+scan_holds_of = $(if $(filter rrp_top,$(1)),rst_n=1 ring_rst_n=1,rst_n=1)
 scan_blocks_of = $(if $(filter rrp_top,$(1)),$(PARTITIONS))
 
-.PHONY: scan-sim check-targets $(addprefix scan-sim-,$(SCAN_LEVELS))
+.PHONY: scan-sim check-targets $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 # SCAN SHIFT SIMULATION
-# The flat top links each partition's netlist of the same stage. The bench generator exits with 1
-# when a traced chain differs from its report and still writes the bench, so the simulation runs
-# before the target fails.
+# Both clocks take the 10 ns shift clock, scan_en and test_mode are 1, the resets are released
+# and every other input is 0. Each level's netlist is written from the DEF of CHECK_STAGE
+# (detail_place or final), unless SCAN_NETLIST_<level> names a netlist to take as it is. The flat
+# top links the partitions' netlists of the same stage. The bench generator exits with 3 when a
+# traced chain differs from its report but still writes the bench, so the simulation runs before
+# the target fails.
 define scan_rules
 scan-sim-$(1):
 	@test "$$(OWNCHECKS_TOOLS)" = yes || { echo "scan-sim-$(1): the tool commands of the own checks are not included"; exit 1; }
-	@for input in $(call scan_def_of,$(1)) $(call scan_report_of,$(1)) $(call scan_lefs_of,$(1)) \
-	  $(foreach block,$(call scan_blocks_of,$(1)),$(call scan_def_of,$(block)) $(call scan_report_of,$(block))); do \
+	@for input in $(call layout_def_of,$(1)) $(call scan_report_of,$(1)) $(call scan_lefs_of,$(1)) \
+	  $(foreach block,$(call scan_blocks_of,$(1)),$(call layout_def_of,$(block)) $(call scan_report_of,$(block))); do \
 	  test -s $$$$input || { echo "scan-sim-$(1): missing $$$$input"; exit 1; }; done
 	@mkdir -p $(OWNCHECKS_DIR)/$(1)
 	@start=$$$$(date +%s); \
-	$(foreach block,$(call scan_blocks_of,$(1)),mkdir -p $(OWNCHECKS_DIR)/$(block); \
-	$(call layout_netlist_run,$(call scan_def_of,$(block)),$(call scan_netlist_of,$(block)),,$(OWNCHECKS_DIR)/$(block)/netlist.log); ) \
-	$(call layout_netlist_run,$(call scan_def_of,$(1)),$(call scan_netlist_of,$(1)),$(call scan_lefs_of,$(1)),$(OWNCHECKS_DIR)/$(1)/netlist.log); \
+	$(foreach block,$(call scan_blocks_of,$(1)),$(if $(SCAN_NETLIST_$(block)),,\
+	$$(call layout_netlist_run,$(call layout_def_of,$(block)),$(call scan_block_netlist,$(1),$(block)),,$(OWNCHECKS_DIR)/$(1)/$(block).log); )) \
+	$(if $(SCAN_NETLIST_$(1)),,$$(call layout_netlist_run,$(call layout_def_of,$(1)),$(call scan_netlist_of,$(1)),$(call scan_lefs_of,$(1)),$(OWNCHECKS_DIR)/$(1)/netlist.log);) \
 	$(PYTHON) scripts/scan_shift/scan_bench.py --netlist $(call scan_netlist_of,$(1)) --report $(call scan_report_of,$(1)) \
-	  $(foreach block,$(call scan_blocks_of,$(1)),--block $(block) $(call scan_netlist_of,$(block)) $(call scan_report_of,$(block))) \
+	  $(foreach block,$(call scan_blocks_of,$(1)),--block $(block) $(call scan_block_netlist,$(1),$(block)) $(call scan_report_of,$(block))) \
 	  --cells $(SCAN_CELL_MODELS) $(addprefix --macro ,$(SCAN_MACRO_MODELS)) $(addprefix --clock ,$(call scan_clocks_of,$(1))) \
+	  $(addprefix --hold ,$(call scan_holds_of,$(1))) \
 	  --out $(OWNCHECKS_DIR)/$(1)/bench --bench scripts/scan_shift/scan_shift_tb.sv > $(OWNCHECKS_DIR)/$(1)/chains.log 2>&1; \
 	traced=$$$$?; \
 	cat $(OWNCHECKS_DIR)/$(1)/chains.log; \
-	[ $$$$traced -le 1 ] || { echo "scan-sim-$(1): no bench written"; exit 1; }; \
-	$(call scan_sim_run,$(OWNCHECKS_DIR)/$(1)/bench/files.f,$(OWNCHECKS_DIR)/$(1)/scan.log); \
+	[ $$$$traced -eq 0 ] || [ $$$$traced -eq 3 ] || { echo "scan-sim-$(1): no bench written"; exit 1; }; \
+	$$(call scan_sim_run,$(OWNCHECKS_DIR)/$(1)/bench/files.f,$(OWNCHECKS_DIR)/$(1)/scan.log); \
 	simulated=$$$$?; \
-	grep -E '^(chain|SCAN)' $(OWNCHECKS_DIR)/$(1)/scan.log || tail -n 20 $(OWNCHECKS_DIR)/$(1)/scan.log; \
-	echo "scan-sim-$(1): $(SCAN_STAGE), $$$$(( $$$$(date +%s) - start )) s"; \
+	grep -E '^(chain|SCAN|ERROR)' $(OWNCHECKS_DIR)/$(1)/scan.log || tail -n 20 $(OWNCHECKS_DIR)/$(1)/scan.log; \
+	echo "scan-sim-$(1): $(CHECK_STAGE), $$$$(( $$$$(date +%s) - start )) s"; \
 	[ $$$$simulated -eq 0 ] || { echo "scan-sim-$(1): simulation failed with exit $$$$simulated"; exit 1; }; \
 	grep -q '^SCAN PASS' $(OWNCHECKS_DIR)/$(1)/scan.log || { echo "scan-sim-$(1): no SCAN PASS line"; exit 1; }; \
 	[ $$$$traced -eq 0 ] || { echo "scan-sim-$(1): the traced chains differ from the report"; exit 1; }
 endef
 
-$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
-scan-sim: $(addprefix scan-sim-,$(SCAN_LEVELS))
+scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
+
+# TARGETS
+# Partitions come before the top, which counts their contents flat.
+check-targets:
+	@mkdir -p $(OWNCHECKS_DIR)
+	@for level in $(CHECK_LEVELS); do \
+	  test -s $(BUILD)/$$level/$(if $(filter final,$(CHECK_STAGE)),final/final.def,detail_place.def) \
+	  || { echo "check-targets: missing the $(CHECK_STAGE) DEF of $$level"; exit 1; }; done
+	@$(PYTHON) scripts/check_targets.py $(foreach level,$(CHECK_LEVELS),--level $(level)=$(call layout_def_of,$(level))) \
+	  --top rrp_top --platform $(PLATFORM_DIR) --constraints constraints > $(OWNCHECKS_DIR)/targets.rpt; \
+	status=$$?; cat $(OWNCHECKS_DIR)/targets.rpt; \
+	[ $$status -eq 0 ] || { echo "check-targets: failed with exit $$status"; exit 1; }

@@ -18,9 +18,10 @@ SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VTS),\
 SYNTH_MACRO_LIBS := $(addprefix $(KIT_LIB_DIR)/,\
   fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib fakeregfile_32x46.lib)
 
-# The top times its partitions by their slow Liberty views once the layout has written them, and
-# by their RTL ports alone before that.
-SYNTH_BLOCK_LIBS ?= $(wildcard $(TOP_BLOCK_LIBS))
+# The top sees its partitions by their RTL ports alone, so its netlist does not depend on
+# whether a partition has been laid out. SYNTH_BLOCK_LIBS=$(TOP_BLOCK_LIBS) times them by
+# their slow Liberty views instead.
+SYNTH_BLOCK_LIBS ?=
 
 # The fractional sizes are barred as in the platform. Scan flops and clock gates come in with the
 # layout flow. DFFHQx4 and the falling-edge flops and latches are barred, so every flop that
