@@ -76,6 +76,8 @@
   "spec": "doc/spec.rst",
   "model": "model/rrp_model.py",
   "macros": [
+    "rrp_lane",
+    "rrp_learner",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_128x64",
