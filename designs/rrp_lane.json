@@ -34,6 +34,7 @@
       "rtl/rrp_learner_pipeline.sv",
       "rtl/rrp_learner_queue.sv",
       "rtl/rrp_learner_regs.sv",
+      "rtl/rrp_learner_row.sv",
       "rtl/rrp_learner_tokens.sv",
       "rtl/rrp_learner_walker.sv",
       "rtl/rrp_top.sv",

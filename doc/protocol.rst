@@ -65,11 +65,11 @@ table and register of the schedule:
      - read the master row and the age row
      - write the code read in the previous slot (same edge)
    * - 1
-     - compare, victim choice, new row and codes registered
+     - compare beside each SRAM, victim choice and outcome registered
      - read one age code
    * - 2
-     - write the master row and the changed codes (masked), load the
-       replica output registers
+     - build the new row beside its SRAM, write it and the changed codes
+       (masked), load the replica output registers
      - dropped if this write reaches its age row
 
 A replica row leaves the learner's output register one cycle after the

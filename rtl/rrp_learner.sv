@@ -289,11 +289,23 @@ module rrp_learner
   );
 
   // TABLE PIPELINE
-  logic [STATION_ROWS-1:0]              master_enable;
-  logic [STATION_ROWS-1:0]              master_write;
+  logic [STATION_ROWS-1:0]              master_read;
   logic [7:0]                           master_addr;
-  logic [127:0]                         master_write_data;
-  logic [STATION_ROWS-1:0][127:0]       master_read_data;
+  logic [7:0]                           key_fid;
+  logic [47:0]                          key_mac;
+  logic [5:0]                           key_port;
+  logic [WAYS-1:0]                      way_match;
+  logic [WAYS-1:0]                      way_valid;
+  logic [WAYS-1:0]                      way_static;
+  logic [WAYS-1:0]                      way_same_port;
+  logic [WAYS-1:0]                      way_same_fid;
+  logic [STATION_ROWS-1:0]              row_hit;
+  logic [STATION_ROWS-1:0]              row_hit_static;
+  logic [STATION_ROWS-1:0]              row_hit_same_port;
+  logic [WAYS-1:0]                      way_change;
+  logic [63:0]                          new_entry;
+  logic [STATION_ROWS-1:0]              row_select;
+  logic [127:0]                         selected_row;
   logic                                 age_read_enable;
   logic [6:0]                           age_read_addr;
   logic [AGE_MACROS-1:0][63:0]          age_read_data;
@@ -343,11 +355,23 @@ module rrp_learner
     .count_set_full       (count_set_full),
     .count_aged           (count_aged),
     .count_static_blocked (count_static_blocked),
-    .master_enable        (master_enable),
-    .master_write         (master_write),
+    .master_read          (master_read),
     .master_addr          (master_addr),
-    .master_write_data    (master_write_data),
-    .master_read_data     (master_read_data),
+    .key_fid              (key_fid),
+    .key_mac              (key_mac),
+    .key_port             (key_port),
+    .way_match            (way_match),
+    .way_valid            (way_valid),
+    .way_static           (way_static),
+    .way_same_port        (way_same_port),
+    .way_same_fid         (way_same_fid),
+    .row_hit              (row_hit),
+    .row_hit_static       (row_hit_static),
+    .row_hit_same_port    (row_hit_same_port),
+    .way_change           (way_change),
+    .new_entry            (new_entry),
+    .row_select           (row_select),
+    .selected_row         (selected_row),
     .age_read_enable      (age_read_enable),
     .age_read_addr        (age_read_addr),
     .age_read_data        (age_read_data),
@@ -359,18 +383,61 @@ module rrp_learner
     .replica_data         (replica_data)
   );
 
-  // MASTER TABLE
-  // Row r holds ways 2r (bits 63:0) and 2r+1 (bits 127:64) of every set.
+  // MASTER TABLE AND ROW UNITS
+  // Row r holds ways 2r (bits 63:0) and 2r+1 (bits 127:64) of every set. Its
+  // row unit compares and rebuilds the row beside the macro, so only the
+  // compare flags and the selected row leave the column.
+  localparam int WEST_ROWS = STATION_ROWS / 2;   // rows 0 to 3 in the west column
+
+  logic [STATION_ROWS-1:0][127:0] master_read_data;
+  logic [STATION_ROWS-1:0]        row_write;
+  logic [STATION_ROWS-1:0][127:0] row_write_data;
+  logic [STATION_ROWS-1:0][127:0] row_chain;
+
   for (genvar row = 0; row < STATION_ROWS; row++) begin : gen_row
+    // The select chain runs up each column and starts empty at its bottom row.
+    logic [127:0] chain_in;
+
+    if (row == 0 || row == WEST_ROWS) begin : gen_chain_start
+      assign chain_in = '0;
+    end else begin : gen_chain_link
+      assign chain_in = row_chain[row - 1];
+    end
+
+    rrp_learner_row u_row (
+      .clk               (clk),
+      .key_fid           (key_fid),
+      .key_mac           (key_mac),
+      .key_port          (key_port),
+      .read_data         (master_read_data[row]),
+      .match             (way_match[2 * row +: 2]),
+      .valid             (way_valid[2 * row +: 2]),
+      .static_flag       (way_static[2 * row +: 2]),
+      .same_port         (way_same_port[2 * row +: 2]),
+      .same_fid          (way_same_fid[2 * row +: 2]),
+      .row_hit           (row_hit[row]),
+      .row_hit_static    (row_hit_static[row]),
+      .row_hit_same_port (row_hit_same_port[row]),
+      .change            (way_change[2 * row +: 2]),
+      .new_entry         (new_entry),
+      .write             (row_write[row]),
+      .write_data        (row_write_data[row]),
+      .select            (row_select[row]),
+      .chain_in          (chain_in),
+      .chain_out         (row_chain[row])
+    );
+
     rrp_sram_256x128 u_master (
       .clk        (clk),
-      .enable     (clear_write || master_enable[row]),
-      .write      (clear_write || master_write[row]),
+      .enable     (clear_write || master_read[row] || row_write[row]),
+      .write      (clear_write || row_write[row]),
       .addr       (clear_write ? clear_addr : master_addr),
-      .write_data (clear_write ? 128'b0 : master_write_data),
+      .write_data (clear_write ? 128'b0 : row_write_data[row]),
       .read_data  (master_read_data[row])
     );
   end
+
+  assign selected_row = row_chain[WEST_ROWS - 1] | row_chain[STATION_ROWS - 1];
 
   // AGE AND VALID STATE
   // Entry set*16 + way sits in row set/2 of its age macro, two bits an entry.

@@ -59,11 +59,25 @@ module rrp_learner_pipeline
   output logic                               count_static_blocked,
 
   // master table
-  output logic [STATION_ROWS-1:0]            master_enable,
-  output logic [STATION_ROWS-1:0]            master_write,
+  output logic [STATION_ROWS-1:0]            master_read,
   output logic [7:0]                         master_addr,
-  output logic [127:0]                       master_write_data,
-  input  logic [STATION_ROWS-1:0][127:0]     master_read_data,
+
+  // row units
+  output logic [7:0]                         key_fid,
+  output logic [47:0]                        key_mac,
+  output logic [5:0]                         key_port,
+  input  logic [WAYS-1:0]                    way_match,
+  input  logic [WAYS-1:0]                    way_valid,
+  input  logic [WAYS-1:0]                    way_static,
+  input  logic [WAYS-1:0]                    way_same_port,
+  input  logic [WAYS-1:0]                    way_same_fid,
+  input  logic [STATION_ROWS-1:0]            row_hit,
+  input  logic [STATION_ROWS-1:0]            row_hit_static,
+  input  logic [STATION_ROWS-1:0]            row_hit_same_port,
+  output logic [WAYS-1:0]                    way_change,
+  output logic [63:0]                        new_entry,
+  output logic [STATION_ROWS-1:0]            row_select,
+  input  logic [127:0]                       selected_row,
 
   // age macros
   output logic                               age_read_enable,
@@ -194,40 +208,20 @@ module rrp_learner_pipeline
 
   always_comb begin
     for (int row = 0; row < STATION_ROWS; row++) begin
-      master_enable[row] = (op_valid && phase0 && (op_all_rows || op_row == ROW_BITS'(row)))
-                           || master_write[row];
+      master_read[row] = op_valid && phase0 && (op_all_rows || op_row == ROW_BITS'(row));
     end
   end
 
   assign master_addr = op_set;
   assign token_query_port = op_port;
 
+  assign key_fid = op_fid;
+  assign key_mac = op_mac;
+  assign key_port = op_port;
+
   always_ff @(posedge clk) begin
     if (phase0) begin
       op_token <= has_token;
-    end
-  end
-
-  // PHASE 1 COMPARE AND DECISION
-  logic [WAYS-1:0][63:0] entry;
-  logic [WAYS-1:0][1:0]  code;
-  logic [WAYS-1:0]       valid;
-  logic [WAYS-1:0]       static_bit;
-  logic [WAYS-1:0]       match;
-  logic [WAYS-1:0]       same_port;
-  logic [WAYS-1:0]       unhit;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      entry[way] = master_read_data[way / 2][64 * (way % 2) +: 64];
-      code[way] = age_read_data[way / 16][{op_set[0], 4'(way % 16), 1'b0} +: 2];
-      valid[way] = entry[way][ENTRY_VALID_BIT];
-      static_bit[way] = entry[way][ENTRY_STATIC_BIT];
-      match[way] = valid[way]
-                   && entry[way][ENTRY_FID_LSB +: 8] == op_fid
-                   && entry[way][ENTRY_MAC_LSB +: 48] == op_mac;
-      same_port[way] = entry[way][ENTRY_PORT_LSB +: 6] == op_port;
-      unhit[way] = code[way] == AGE_VALID;
     end
   end
 
@@ -246,23 +240,16 @@ module rrp_learner_pipeline
     return pick;
   endfunction
 
-  logic                hit;
-  logic                hit_static;
-  logic                hit_same_port;
-
-  assign hit = |match;
-  assign hit_static = |(match & static_bit);
-  assign hit_same_port = |(match & same_port);
-
+  // PHASE 1 VICTIM
+  // The victim depends on the valid and static bits and the codes alone, not
+  // on the key, so it is chosen in phase 1 and registered with the compare.
   // Victim: first invalid way, else first way valid without the hit bit,
   // else the first way at or after the round-robin pointer that is not static.
   logic [WAY_BITS-1:0] pointer;
   logic [WAYS-1:0]     dynamic_ways;
   logic [WAYS-1:0]     at_or_after;
   logic [WAYS-1:0]     round_robin;
-  logic [WAYS-1:0]     victim;
-  logic                use_round_robin;
-  logic                set_full;
+  logic [WAYS-1:0]     first_invalid;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -270,135 +257,49 @@ module rrp_learner_pipeline
     end
   end
 
-  assign dynamic_ways = ~static_bit;
+  assign dynamic_ways = ~way_static;
   assign round_robin = |(dynamic_ways & at_or_after) ? first_of(dynamic_ways & at_or_after)
                                                        : first_of(dynamic_ways);
-  assign use_round_robin = &valid && !(|unhit);
-  assign set_full = use_round_robin && !(|dynamic_ways);
+  assign first_invalid = first_of(~way_valid);
+
+  // The choice is made for both sets of the age row, and the set's half is
+  // picked last, because the set bit is heavily loaded and arrives late.
+  logic [1:0][WAYS-1:0][1:0] half_code;
+  logic [1:0][WAYS-1:0]      half_unhit;
+  logic [1:0][WAYS-1:0]      half_victim;
+  logic [1:0]                half_round_robin;
+  logic [1:0][1:0]           half_expiring;
 
   always_comb begin
-    if (!(&valid)) begin
-      victim = first_of(~valid);
-    end else if (|unhit) begin
-      victim = first_of(unhit);
-    end else begin
-      victim = round_robin;
-    end
-  end
-
-  // Walk step: the two ways of the walked row.
-  logic [WAYS-1:0] in_row;
-  logic [WAYS-1:0] flush_hit;
-  logic [WAYS-1:0] walk_clear;
-  logic [WAYS-1:0] walk_unhit;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      in_row[way] = op_row == ROW_BITS'(way / 2);
-      case (op_flush_kind)
-        FLUSH_PORT: flush_hit[way] = entry[way][ENTRY_PORT_LSB +: 6] == op_port;
-        FLUSH_FID: flush_hit[way] = entry[way][ENTRY_FID_LSB +: 8] == op_fid;
-        FLUSH_ALL: flush_hit[way] = 1'b1;
-        default: flush_hit[way] = 1'b0;
-      endcase
-      if (op_sweep) begin
-        walk_clear[way] = in_row[way] && code[way] == AGE_VALID;
+    for (int half = 0; half < 2; half++) begin
+      half_expiring[half] = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        half_code[half][way] = age_read_data[way / 16][{1'(half), 4'(way % 16), 1'b0} +: 2];
+        half_unhit[half][way] = half_code[half][way] == AGE_VALID;
+        if (op_row == ROW_BITS'(way / 2) && half_unhit[half][way]) begin
+          half_expiring[half] = half_expiring[half] + 2'd1;
+        end
+      end
+      half_round_robin[half] = &way_valid && !(|half_unhit[half]);
+      if (!(&way_valid)) begin
+        half_victim[half] = first_invalid;
+      end else if (|half_unhit[half]) begin
+        half_victim[half] = first_of(half_unhit[half]);
       end else begin
-        walk_clear[way] = in_row[way] && valid[way] && !static_bit[way] && flush_hit[way];
-      end
-      walk_unhit[way] = op_sweep && in_row[way] && code[way] == AGE_HIT;
-    end
-  end
-
-  // Outcome: the ways whose entry changes, the ways whose code changes, and
-  // the code and entry they take.
-  logic [WAYS-1:0] change;
-  logic [WAYS-1:0] recode;
-  logic [1:0]      new_code;
-  logic [WAYS-1:0] walk_code_valid;
-  logic            install;
-  logic            do_move;
-  logic            do_refresh;
-  logic            do_delete;
-  logic            discard_static;
-  logic            discard_limited;
-  logic            discard_full;
-
-  always_comb begin
-    install = 1'b0;
-    do_move = 1'b0;
-    do_refresh = 1'b0;
-    do_delete = 1'b0;
-    discard_static = 1'b0;
-    discard_limited = 1'b0;
-    discard_full = 1'b0;
-    if (op_event) begin
-      if (hit) begin
-        discard_static = hit_static;
-        do_refresh = !hit_static && hit_same_port;
-        do_move = !hit_static && !hit_same_port && op_token;
-        discard_limited = !hit_static && !hit_same_port && !op_token;
-      end else begin
-        install = !set_full;
-        discard_full = set_full;
-      end
-    end else if (op_static) begin
-      install = hit || !set_full;
-      discard_full = !hit && set_full;
-    end else if (op_table && op_command == CMD_DELETE_STATIC) begin
-      do_delete = hit && hit_static;
-    end
-  end
-
-  always_comb begin
-    change = '0;
-    recode = '0;
-    new_code = AGE_HIT;
-    walk_code_valid = '0;
-    if (op_walk) begin
-      change = walk_clear;
-      recode = walk_clear | walk_unhit;
-      walk_code_valid = walk_unhit;
-      new_code = AGE_INVALID;
-    end else if (install) begin
-      change = hit ? match : victim;
-      recode = change;
-      new_code = op_static ? AGE_STATIC : AGE_HIT;
-    end else if (do_move) begin
-      change = match;
-      recode = match;
-    end else if (do_refresh) begin
-      recode = match;
-    end else if (do_delete) begin
-      change = match;
-      recode = match;
-      new_code = AGE_INVALID;
-    end
-  end
-
-  // New row: the changed way takes the new entry, or zeros when cleared.
-  logic [63:0]                       new_entry;
-  logic [WAYS-1:0][63:0]             next_entry;
-  logic [STATION_ROWS-1:0]           change_row;
-  logic [127:0]                      next_row;
-  logic [ROW_BITS-1:0]               next_row_index;
-
-  assign new_entry = (op_walk || do_delete) ? 64'b0 : {1'b1, op_static, op_port, op_fid, op_mac};
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      next_entry[way] = change[way] ? new_entry : entry[way];
-    end
-    next_row = '0;
-    next_row_index = '0;
-    for (int row = 0; row < STATION_ROWS; row++) begin
-      change_row[row] = change[2 * row] || change[2 * row + 1];
-      if (change_row[row]) begin
-        next_row = next_row | {next_entry[2 * row + 1], next_entry[2 * row]};
-        next_row_index = next_row_index | ROW_BITS'(row);
+        half_victim[half] = round_robin;
       end
     end
   end
+
+  logic [WAYS-1:0][1:0] read_code;
+  logic [WAYS-1:0]      victim_choice;
+  logic                 round_robin_choice;
+  logic [1:0]           row_expiring;
+
+  assign read_code = half_code[op_set[0]];
+  assign victim_choice = half_victim[op_set[0]];
+  assign round_robin_choice = half_round_robin[op_set[0]];
+  assign row_expiring = half_expiring[op_set[0]];
 
   logic [WAY_BITS-1:0] round_robin_index;
 
@@ -411,32 +312,110 @@ module rrp_learner_pipeline
     end
   end
 
-  // at most the two ways of one row expire in a step
-  logic [1:0] aged_ways;
+  // PHASE 1 OUTCOME
+  // The row units report each row's hit, static hit and hit on the same
+  // port, so the outcome and the counter events are decided in phase 1 and
+  // only the ways that change are built in phase 2.
+  logic hit_choice;
+  logic hit_static_choice;
+  logic hit_same_port_choice;
+  logic full_choice;
+  logic install_choice;
+  logic move_choice;
+  logic refresh_choice;
+  logic delete_choice;
+  logic discard_static;
+  logic discard_limited;
+  logic discard_full;
+
+  assign hit_choice = |row_hit;
+  assign hit_static_choice = |row_hit_static;
+  assign hit_same_port_choice = |row_hit_same_port;
+  assign full_choice = round_robin_choice && !(|dynamic_ways);
 
   always_comb begin
-    aged_ways = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      aged_ways = aged_ways + {1'b0, walk_clear[way]};
+    install_choice = 1'b0;
+    move_choice = 1'b0;
+    refresh_choice = 1'b0;
+    delete_choice = 1'b0;
+    discard_static = 1'b0;
+    discard_limited = 1'b0;
+    discard_full = 1'b0;
+    if (op_event) begin
+      if (hit_choice) begin
+        discard_static = hit_static_choice;
+        refresh_choice = !hit_static_choice && hit_same_port_choice;
+        move_choice = !hit_static_choice && !hit_same_port_choice && op_token;
+        discard_limited = !hit_static_choice && !hit_same_port_choice && !op_token;
+      end else begin
+        install_choice = !full_choice;
+        discard_full = full_choice;
+      end
+    end else if (op_static) begin
+      install_choice = hit_choice || !full_choice;
+      discard_full = !hit_choice && full_choice;
+    end else if (op_table && op_command == CMD_DELETE_STATIC) begin
+      delete_choice = hit_choice && hit_static_choice;
+    end
+  end
+
+  // ROW SELECT
+  // The chain brings the row as read: the row of a walk step or a table
+  // read, else the row of the hit or the victim. It is chosen in phase 1,
+  // and the decision replaces the changed ways at the chain's end.
+  logic [STATION_ROWS-1:0] select_choice;
+
+  always_comb begin
+    for (int row = 0; row < STATION_ROWS; row++) begin
+      if (!op_all_rows) begin
+        select_choice[row] = op_row == ROW_BITS'(row);
+      end else if (hit_choice) begin
+        select_choice[row] = row_hit[row];
+      end else begin
+        select_choice[row] = victim_choice[2 * row] || victim_choice[2 * row + 1];
+      end
     end
   end
 
   // PHASE 1 REGISTERS
-  logic                    write_valid;
-  logic [STATION_ROWS-1:0] write_rows;
-  logic [ROW_BITS-1:0]     write_row_index;
-  logic [127:0]            write_row_data;
-  logic                    age_valid;
-  logic [WAYS-1:0]         age_ways;
-  logic [WAYS-1:0][1:0]    age_codes;
-  logic                    decide;
+  // Loaded every cycle and used in phase 2, when they hold what was read in
+  // phase 0. The age codes must be held here, because the refresh read at the
+  // end of phase 1 replaces the age macro's output.
+  logic [WAYS-1:0][1:0] code;
+  logic [WAYS-1:0]      valid;
+  logic [WAYS-1:0]      static_bit;
+  logic [WAYS-1:0]      victim;
+  logic                 use_round_robin;
+  logic                 hit;
+  logic                 install;
+  logic                 do_move;
+  logic                 do_refresh;
+  logic                 do_delete;
+  logic [WAY_BITS-1:0]  next_pointer;
 
-  assign decide = op_valid && phase1;
+  always_ff @(posedge clk) begin
+    code <= read_code;
+    valid <= way_valid;
+    static_bit <= way_static;
+    victim <= victim_choice;
+    row_select <= select_choice;
+    use_round_robin <= round_robin_choice;
+    hit <= hit_choice;
+    install <= install_choice;
+    do_move <= move_choice;
+    do_refresh <= refresh_choice;
+    do_delete <= delete_choice;
+    next_pointer <= (round_robin_index == WAY_BITS'(WAYS - 1)) ? '0 : round_robin_index + 1'b1;
+  end
+
+  // The counters, the token buckets and the register block take these in
+  // phase 2.
+  logic decide_choice;
+
+  assign decide_choice = op_valid && phase1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_valid <= 1'b0;
-      age_valid <= 1'b0;
       table_done <= 1'b0;
       token_take <= 1'b0;
       count_event <= 1'b0;
@@ -444,62 +423,160 @@ module rrp_learner_pipeline
       count_set_full <= 1'b0;
       count_aged <= '0;
       count_static_blocked <= 1'b0;
-      pointer <= '0;
     end else begin
-      write_valid <= decide && |change;
-      age_valid <= decide && |recode;
-      table_done <= decide && op_table;
-      token_take <= decide && do_move;
-      count_event <= decide && op_event;
-      count_move_limited <= decide && discard_limited;
-      count_set_full <= decide && discard_full;
-      count_aged <= (decide && op_walk && op_sweep) ? aged_ways : 2'd0;
-      count_static_blocked <= decide && discard_static;
-      if (decide && install && !hit && use_round_robin) begin
-        pointer <= (round_robin_index == WAY_BITS'(WAYS - 1)) ? '0 : round_robin_index + 1'b1;
+      table_done <= decide_choice && op_table;
+      token_take <= decide_choice && move_choice;
+      count_event <= decide_choice && op_event;
+      count_move_limited <= decide_choice && discard_limited;
+      count_set_full <= decide_choice && discard_full;
+      count_aged <= (decide_choice && op_walk && op_sweep) ? row_expiring : 2'd0;
+      count_static_blocked <= decide_choice && discard_static;
+    end
+  end
+
+  assign token_take_port = op_port;
+
+  // PHASE 2 CHANGE
+  logic decide;
+
+  assign decide = op_valid && phase2;
+
+  // Walk step: the two ways of the walked row.
+  logic [WAYS-1:0] in_row;
+  logic [WAYS-1:0] flush_hit;
+  logic [WAYS-1:0] walk_clear;
+  logic [WAYS-1:0] walk_unhit;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      in_row[way] = op_row == ROW_BITS'(way / 2);
+      case (op_flush_kind)
+        FLUSH_PORT: flush_hit[way] = way_same_port[way];
+        FLUSH_FID: flush_hit[way] = way_same_fid[way];
+        FLUSH_ALL: flush_hit[way] = 1'b1;
+        default: flush_hit[way] = 1'b0;
+      endcase
+      if (op_sweep) begin
+        walk_clear[way] = in_row[way] && code[way] == AGE_VALID;
+      end else begin
+        walk_clear[way] = in_row[way] && valid[way] && !static_bit[way] && flush_hit[way];
       end
+      walk_unhit[way] = op_sweep && in_row[way] && code[way] == AGE_HIT;
+    end
+  end
+
+  // The ways whose entry changes, the ways whose code changes, and the code
+  // they take.
+  logic [WAYS-1:0] change;
+  logic [WAYS-1:0] recode;
+  logic [1:0]      new_code;
+  logic [WAYS-1:0] walk_code_valid;
+
+  always_comb begin
+    change = '0;
+    recode = '0;
+    new_code = AGE_HIT;
+    walk_code_valid = '0;
+    if (op_walk) begin
+      change = walk_clear;
+      recode = walk_clear | walk_unhit;
+      walk_code_valid = walk_unhit;
+      new_code = AGE_INVALID;
+    end else if (install) begin
+      change = hit ? way_match : victim;
+      recode = change;
+      new_code = op_static ? AGE_STATIC : AGE_HIT;
+    end else if (do_move) begin
+      change = way_match;
+      recode = way_match;
+    end else if (do_refresh) begin
+      recode = way_match;
+    end else if (do_delete) begin
+      change = way_match;
+      recode = way_match;
+      new_code = AGE_INVALID;
+    end
+  end
+
+  // The new entry depends on the operation alone, so it reaches the row
+  // units ahead of the decision. Walk steps and deletes clear the way.
+  assign new_entry = (op_walk || (op_table && op_command == CMD_DELETE_STATIC))
+                     ? 64'b0 : {1'b1, op_static, op_port, op_fid, op_mac};
+
+  assign way_change = decide ? change : '0;
+
+  logic [1:0]   change_half;
+  logic [127:0] written_row;
+
+  always_comb begin
+    change_half = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      change_half[way % 2] = change_half[way % 2] || change[way];
+    end
+  end
+
+  assign written_row = {change_half[1] ? new_entry : selected_row[127:64],
+                        change_half[0] ? new_entry : selected_row[63:0]};
+
+  logic [ROW_BITS-1:0] select_index;
+
+  always_comb begin
+    select_index = '0;
+    for (int row = 0; row < STATION_ROWS; row++) begin
+      if (row_select[row]) begin
+        select_index = select_index | ROW_BITS'(row);
+      end
+    end
+  end
+
+  // PHASE 2 RESULTS
+  always_comb begin
+    if (op_command == CMD_READ_AGE) begin
+      table_read_data = {62'b0, code[op_way]};
+    end else if (op_way[0]) begin
+      table_read_data = selected_row[127:64];
+    end else begin
+      table_read_data = selected_row[63:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase1) begin
-      write_rows <= change_row;
-      write_row_index <= next_row_index;
-      write_row_data <= next_row;
-      age_ways <= recode;
-      for (int way = 0; way < WAYS; way++) begin
-        age_codes[way] <= walk_code_valid[way] ? AGE_VALID : new_code;
-      end
-      token_take_port <= op_port;
-      table_read_data <= (op_command == CMD_READ_AGE) ? {62'b0, code[op_way]} : entry[op_way];
+    if (!reset_n) begin
+      pointer <= '0;
+    end else if (decide && install && !hit && use_round_robin) begin
+      pointer <= next_pointer;
     end
   end
 
   // PHASE 2 WRITES
-  always_comb begin
-    for (int row = 0; row < STATION_ROWS; row++) begin
-      master_write[row] = write_valid && phase2 && write_rows[row];
-    end
-  end
+  // The row units write their own rows, and the replica output registers
+  // take the written row on the same edge.
+  logic age_update;
 
-  assign master_write_data = write_row_data;
+  assign age_update = decide && |recode;
 
-  assign replica_valid = write_valid && phase2;
-  assign replica_data = {write_row_data, 3'(write_row_index), op_set};
+  assign replica_valid = decide && |change;
+  assign replica_data = {written_row, 3'(select_index), op_set};
 
   // REFRESH
   // Read the code in phase 1, write valid and hit in phase 0 of the next
   // slot, and drop the refresh if the phase 2 write reaches its age row,
   // because that write may have cleared or replaced the entry.
-  logic       refresh_read;
-  logic [6:0] refresh_row;
-  logic [4:0] refresh_slot;
-  logic       refresh_write;
-  logic       refresh_killed;
-  logic [1:0] refresh_code;
+  logic        refresh_read;
+  logic [6:0]  refresh_row;
+  logic [31:0] refresh_entry;                   // one-hot over the 32 codes of the age row
+  logic [31:0] refresh_unhit;
+  logic        refresh_write;
+  logic        refresh_killed;
 
   assign refresh_take = run && phase1 && refresh_valid;
-  assign refresh_code = age_read_data[0][{refresh_slot, 1'b0} +: 2];
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      refresh_unhit[slot] = age_read_data[0][2 * slot +: 2] == AGE_VALID;
+    end
+  end
+
   assign refresh_killed = age_write_enable && age_write_addr == refresh_row;
 
   always_ff @(posedge clk) begin
@@ -509,7 +586,7 @@ module rrp_learner_pipeline
     end else begin
       refresh_read <= refresh_take;
       if (phase2) begin
-        refresh_write <= refresh_read && refresh_code == AGE_VALID && !refresh_killed;
+        refresh_write <= refresh_read && |(refresh_entry & refresh_unhit) && !refresh_killed;
       end else if (phase0) begin
         refresh_write <= 1'b0;
       end
@@ -519,30 +596,39 @@ module rrp_learner_pipeline
   always_ff @(posedge clk) begin
     if (refresh_take) begin
       refresh_row <= refresh_set[7:1];
-      refresh_slot <= {refresh_set[0], refresh_way};
+      refresh_entry <= 32'b1 << {refresh_set[0], refresh_way};
     end
   end
 
   // AGE MACRO PORTS
+  // The refresh writes in phase 0 and the decision in phase 2, so the
+  // address and the data follow the phase rather than the decision.
+  logic refresh_now;
+
+  assign refresh_now = phase0 && refresh_write;
+
   assign age_read_enable = (op_valid && phase0) || refresh_take;
   assign age_read_addr = phase0 ? op_set[7:1] : refresh_set[7:1];
+  assign age_write_enable = age_update || refresh_now;
+  assign age_write_addr = refresh_now ? refresh_row : op_set[7:1];
 
   always_comb begin
-    age_write_enable = 1'b0;
-    age_write_addr = op_set[7:1];
     age_write_data = '0;
     age_write_mask = '0;
-    if (phase2 && age_valid) begin
-      age_write_enable = 1'b1;
-      for (int way = 0; way < WAYS; way++) begin
-        age_write_data[way / 16][{op_set[0], 4'(way % 16), 1'b0} +: 2] = age_codes[way];
-        age_write_mask[way / 16][{op_set[0], 4'(way % 16), 1'b0} +: 2] = {2{age_ways[way]}};
+    if (refresh_now) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        age_write_data[0][2 * slot +: 2] = refresh_entry[slot] ? AGE_HIT : AGE_INVALID;
+        age_write_mask[0][2 * slot +: 2] = {2{refresh_entry[slot]}};
       end
-    end else if (phase0 && refresh_write) begin
-      age_write_enable = 1'b1;
-      age_write_addr = refresh_row;
-      age_write_data[0][{refresh_slot, 1'b0} +: 2] = AGE_HIT;
-      age_write_mask[0][{refresh_slot, 1'b0} +: 2] = 2'b11;
+    end else begin
+      // Both halves of the age row take the codes, and the mask picks the set's half.
+      for (int way = 0; way < WAYS; way++) begin
+        for (int half = 0; half < 2; half++) begin
+          age_write_data[way / 16][{1'(half), 4'(way % 16), 1'b0} +: 2] = walk_code_valid[way] ? AGE_VALID
+                                                                                               : new_code;
+          age_write_mask[way / 16][{1'(half), 4'(way % 16), 1'b0} +: 2] = {2{recode[way] && op_set[0] == 1'(half)}};
+        end
+      end
     end
   end
 
