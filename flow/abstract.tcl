@@ -47,6 +47,8 @@ close $sink
 if {[regexp {set_driving_cell} [join $kept "\n"]]} {
   error "$model_sdc still sets a driving cell"
 }
+# Once the partition has its tree, the clocks are propagated, so the views state its insertion delay.
+set ::clock_tree_built [expr {$stage ni {floorplan scan_swap global_place scan_stitch repair detail_place}}]
 read_constraints $model_sdc
 
 # The top applies its own on-chip variation to the model's arcs, so the partition's derates stay
@@ -54,7 +56,13 @@ read_constraints $model_sdc
 unset_timing_derate
 set_layer_values
 set_routing_layers -signal $routing_layers -clock $routing_layers
-estimate_parasitics -placement
+set spef [file rootname $results/$stage.odb].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+puts "views from $stage, clock tree built $::clock_tree_built, parasitics [expr {[file exists $spef] ? $spef : {estimated}}]"
 
 # TIMING VIEW
 set view $abstract_dir/${level}_$corner.lib

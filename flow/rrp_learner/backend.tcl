@@ -1,0 +1,24 @@
+# CLOCK TREE
+# LVT buffers and clusters of up to 40 sinks keep the tree shallow. The
+# builder's default clusters of about 20 gave 11 levels and 350 ps, and a
+# skew limit under 30 ps made it add levels up to 420 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sink_cluster_size 40
+set buffer_distance 150
+set insertion_target 200
+set max_skew 60
+set macro_offset_limit 60 ;# ps from the registers' mean arrival
+set hold_margin 5
+
+# ROUTING
+set congestion_adjustment 0.3
+
+# Seconds after which the router stops, leaving its markers for the count.
+set route_time_limit 3600
+
+# FILL
+# Each gap takes fill of its neighbours' threshold implant.
+set filler_masters {}
+foreach flavour {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
