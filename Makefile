@@ -16,3 +16,4 @@ include mk/top.mk
 include mk/backend.mk
 include mk/ownchecks.mk
 include mk/ci.mk
+include mk/signoff.mk

@@ -1,0 +1,38 @@
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command on each level
+# (partitions first, one whole run at a time) and the project's own checks on
+# the final layouts. Outside CI: it takes hours. The partitions' routed views
+# feed the top, so their back end comes first.
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-layouts signoff-runs signoff-own $(addprefix signoff-,$(LEVELS))
+
+signoff: signoff-layouts signoff-runs signoff-own
+	@echo "signoff: every level and every own check has run; see $(SIGNOFF_OUT)"
+
+signoff-layouts:
+	$(MAKE) backend-rrp_lane backend-rrp_learner
+	$(MAKE) abstract-routed-rrp_lane abstract-routed-rrp_learner
+	$(MAKE) backend-rrp_top
+
+# The verdict of each level is kept; a FAIL stops the target after all levels have run.
+signoff-runs:
+	@failed=0; \
+	for level in rrp_lane rrp_learner rrp_top; do \
+	  $(MAKE) --no-print-directory signoff-$$level || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "sign-off of $*"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	status=$$?; tail -n 4 $(SIGNOFF_OUT)/$*.log; exit $$status
+
+signoff-own:
+	$(MAKE) scan-sim CHECK_STAGE=final
+	$(MAKE) check-targets CHECK_STAGE=final
+	$(MAKE) flat-timing
+	$(MAKE) xcheck
