@@ -1,6 +1,9 @@
 # TOP LEVEL LAYOUT
 PARTITIONS := rrp_lane rrp_learner
-ABSTRACT_STAGE ?= detail_place
+# Views come from a partition's routed database once it exists, else from its clock tree, whose pin
+# load and insertion delay the top's tree needs, else from its placement.
+abstract_stage = $(or $(ABSTRACT_STAGE),$(if $(wildcard $(BUILD)/$(1)/final/final.odb),final/final,$(if \
+  $(wildcard $(BUILD)/$(1)/cts.odb),cts,detail_place)))
 ABSTRACT_CORNERS := slow fast
 TOP_RESULTS := $(BUILD)/rrp_top
 TOP_STAGES := floorplan scan_swap bus_place global_place scan_stitch repair detail_place
@@ -11,6 +14,10 @@ abstract_lib = $(call abstract_dir,$(1))/$(1)_$(2).lib
 
 TOP_BLOCK_LEFS := $(foreach partition,$(PARTITIONS),$(call abstract_lef,$(partition)))
 TOP_BLOCK_LIBS := $(foreach partition,$(PARTITIONS),$(call abstract_lib,$(partition),slow))
+TOP_BLOCK_FAST_LIBS := $(foreach partition,$(PARTITIONS),$(call abstract_lib,$(partition),fast))
+
+# Layout settings that only the router's own commands give, read by the stages from the clock tree on.
+TOP_TOOL_SETTINGS ?= tools/top_layout.tcl
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage reruns
 # on new content, never on a new date.
@@ -28,13 +35,13 @@ endef
 # One corner a session. The slow session also writes the LEF.
 # $(1) partition, $(2) corner
 define abstract_rules
-$(call content_stamp,$(call abstract_dir,$(1))/stamps/$(2).sha,flow/abstract.tcl flow/setup.tcl flow/$(1)/settings.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(call sdc_of,$(1)))
+$(call content_stamp,$(call abstract_dir,$(1))/stamps/$(2).sha,flow/abstract.tcl flow/setup.tcl flow/$(1)/settings.tcl $(BUILD)/$(1)/$(call abstract_stage,$(1)).odb $(call sdc_of,$(1)))
 
 $(call abstract_lib,$(1),$(2)): $(call abstract_dir,$(1))/stamps/$(2).sha
 	@echo "$(1): $(2) abstract"
 	@start=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_SDC=$(call sdc_of,$(1)) ABSTRACT_CORNER=$(2) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	FLOW_SDC=$(call sdc_of,$(1)) ABSTRACT_CORNER=$(2) ABSTRACT_STAGE=$(call abstract_stage,$(1)) \
 	$(PNR) -exit flow/abstract.tcl > $(call abstract_dir,$(1))/$(2).log 2>&1 \
 	|| { rm -f $$@; tail -n 20 $(call abstract_dir,$(1))/$(2).log; echo "$(1): $(2) abstract failed"; exit 1; }; \
 	echo "$(1): $(2) abstract took $$$$(( $$$$(date +%s) - start )) s"
@@ -72,7 +79,7 @@ top_inputs.report := $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(to
 # The generic stage scripts find the top's settings under flow/top.
 top_environment = FLOW_LEVEL=top FLOW_RESULTS=$(TOP_RESULTS) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_NETLIST=$(call netlist_of,rrp_top) FLOW_SDC=$(call sdc_of,rrp_top) \
-  FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$(TOP_BLOCK_LIBS)'
+  FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$(TOP_BLOCK_LIBS)' FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS)
 
 # $(1) stage, $(2) script, $(3) output
 define top_stage_rule
@@ -89,6 +96,94 @@ endef
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rule,$(stage),$(top_script.$(stage)),$(TOP_RESULTS)/$(stage).odb)))
 $(eval $(call top_stage_rule,report,flow/top/report.tcl,$(TOP_RESULTS)/reports/timing.rpt))
+
+# CLOCK TREE, ROUTING AND FINISH
+TOP_BACK_STAGES := cts global_route detail_route
+top_corner_views := $(top_views) $(TOP_BLOCK_FAST_LIBS) $(TOP_TOOL_SETTINGS)
+
+top_script.cts := flow/top/cts.tcl
+top_script.global_route := flow/top/global_route.tcl
+top_script.detail_route := flow/top/detail_route.tcl
+
+top_inputs.cts := $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(top_corner_views)
+top_inputs.global_route := $(TOP_RESULTS)/cts.odb $(call sdc_of,rrp_top) $(top_corner_views)
+top_inputs.detail_route := $(TOP_RESULTS)/global_route.odb $(call sdc_of,rrp_top) $(top_corner_views)
+top_inputs.finish := $(TOP_RESULTS)/detail_route.odb $(call sdc_of,rrp_top) $(top_corner_views)
+
+$(foreach stage,$(TOP_BACK_STAGES),$(eval $(call top_stage_rule,$(stage),$(top_script.$(stage)),$(TOP_RESULTS)/$(stage).odb)))
+$(eval $(call top_stage_rule,finish,flow/top/finish.tcl,$(TOP_RESULTS)/final/final.def))
+$(TOP_RESULTS)/global_route.guide: $(TOP_RESULTS)/global_route.odb ;
+$(TOP_RESULTS)/final/final.odb $(TOP_RESULTS)/final/final.v $(TOP_RESULTS)/final/final.spef: $(TOP_RESULTS)/final/final.def ;
+
+# GDS
+# The partitions enter as their own routed layouts, placed as instances like the kit's cells.
+TOP_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(TOP_BLOCK_LEFS)
+TOP_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final/final.gds)
+TOP_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(eval $(call content_stamp,$(TOP_RESULTS)/stamps/gds.sha,flow/gds_merge.py $(TOP_RESULTS)/final/final.def $(TOP_CELL_GDS) $(TOP_BLOCK_LEFS)))
+
+$(TOP_RESULTS)/final/final.gds: $(TOP_RESULTS)/stamps/gds.sha
+	@echo "rrp_top: gds"
+	@$(TOP_GDS_PYTHON) flow/gds_merge.py --def $(TOP_RESULTS)/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --out $@.new \
+	  > $(TOP_RESULTS)/logs/gds.log 2>&1 || { rm -f $@.new; tail -n 20 $(TOP_RESULTS)/logs/gds.log; echo "rrp_top: gds failed"; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $(TOP_RESULTS)/logs/gds.log
+
+# FINAL PICTURE
+$(eval $(call content_stamp,$(TOP_RESULTS)/stamps/final_picture.sha,flow/top/picture.tcl $(TOP_RESULTS)/final/final.def $(TOP_BLOCK_LEFS)))
+
+$(TOP_RESULTS)/final/final.png: $(TOP_RESULTS)/stamps/final_picture.sha
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(TOP_RESULTS) FLOW_STAGE=final/final PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' $(PICTURE_TOOL) -no_init -exit flow/top/picture.tcl > $(TOP_RESULTS)/logs/final_picture.log 2>&1 \
+	|| { tail -n 20 $(TOP_RESULTS)/logs/final_picture.log; exit 1; }
+	@test -s $@ || { echo "rrp_top: no picture written"; exit 1; }
+
+# FLAT TIMING
+# Every level's final netlist and parasitics in one timing run for each mode and corner. Sign-off's
+# own netlists and parasitics are taken where they exist, else the flow's, unless FLAT_NETLIST_<level>
+# or FLAT_SPEF_<level> names others.
+FLAT_RESULTS := $(TOP_RESULTS)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_INSTANCES := u_lane0:rrp_lane u_lane1:rrp_lane u_lane2:rrp_lane u_lane3:rrp_lane u_learner:rrp_learner
+signoff_out = $(BUILD)/signoff/$(1)/OUT
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(wildcard $(call signoff_out,$(1))/layout/final.v),$(BUILD)/$(1)/final/final.v)
+flat_spef = $(or $(FLAT_SPEF_$(1)),$(wildcard $(call signoff_out,$(1))/parasitics/$(2).spef),$(BUILD)/$(1)/final/final.spef)
+flat_levels := rrp_top $(PARTITIONS)
+
+# $(1) mode, $(2) corner
+define flat_rule
+$(FLAT_RESULTS)/$(1)_$(2).rpt: scripts/flat_timing.tcl $(call sdc_of,rrp_top) \
+  $(foreach level,$(flat_levels),$(call flat_netlist,$(level)) $(call flat_spef,$(level),$(2)))
+	@mkdir -p $(FLAT_RESULTS)
+	@echo "flat timing: $(1) $(2)"
+	@rm -f $$@
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	FLAT_SDC=$(call sdc_of,rrp_top) FLAT_TOP_NETLIST=$(call flat_netlist,rrp_top) FLAT_TOP_SPEF=$(call flat_spef,rrp_top,$(2)) \
+	FLAT_PARTITIONS='$(foreach item,$(FLAT_INSTANCES),$(item):$(call flat_netlist,$(lastword $(subst :, ,$(item)))):$(call flat_spef,$(lastword $(subst :, ,$(item))),$(2)))' \
+	$(PNR) -exit scripts/flat_timing.tcl > $(FLAT_RESULTS)/$(1)_$(2).log 2>&1 \
+	|| { tail -n 20 $(FLAT_RESULTS)/$(1)_$(2).log; echo "flat timing $(1) $(2) failed, see $(FLAT_RESULTS)/$(1)_$(2).log"; exit 1; }
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RESULTS)/$(mode)_$(corner).rpt))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_REPORTS)
+	@FLAT_SUMMARY='$(FLAT_REPORTS)' tclsh scripts/flat_timing.tcl
+
+.PHONY: cts-rrp_top route-rrp_top finish-rrp_top gds-rrp_top backend-rrp_top
+cts-rrp_top: $(TOP_RESULTS)/cts.odb
+route-rrp_top: $(TOP_RESULTS)/detail_route.odb
+finish-rrp_top: $(TOP_RESULTS)/final/final.def
+gds-rrp_top: $(TOP_RESULTS)/final/final.gds
+backend-rrp_top: $(TOP_RESULTS)/final/final.gds $(TOP_RESULTS)/final/final.png
 
 $(TOP_RESULTS)/floorplan.def $(TOP_RESULTS)/reports/power_sources.toml: $(TOP_RESULTS)/floorplan.odb ;
 $(TOP_RESULTS)/detail_place.def $(TOP_RESULTS)/reports/scan_chains.rpt: $(TOP_RESULTS)/detail_place.odb ;

@@ -84,6 +84,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 set place_density 0.6
 set routing_layers M2-M7
 
+# Clock wires keep to M4 and up, because the tree on M2 and M3 gained over 100 ps of skew between
+# the placement estimate and the global routes.
+set clock_routing_layers M4-M7
+
 # The top's long wires run over the partitions on M6 and M7, so placement estimates take those
 # layers' values, not the kit's average over all layers.
 set estimate_layers {M6 M7}
@@ -99,3 +103,44 @@ set scan_exclude {*u_*sync.stage* *u_ring_to_core.stage* *u_core_to_ring.stage*}
 
 # TIMING
 set ocv_derate 0.05
+
+# CLOCK TREE
+# Clock pins at the typical corner may see at most 60 ps of slew, which is about 80 ps at the slow
+# corner. Port registers sit at both die edges and must stay within 30 ps of each other.
+set clock_max_slew 80
+set clock_max_skew 30
+
+# The trunks cross the die in the south strip and over the partitions. Unbuffered, a 150 um trunk
+# took 160 ps at global route against the tree builder's estimate of a third of that.
+set clock_buffer_distance 60
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+
+# Each partition's registers are to see clk within this many ps of the top's mean arrival.
+set partition_clock_pin clk
+set partition_clock_tolerance 12
+set partition_clock_rounds 24
+
+# TIMING REPAIR
+# From the clock tree on, repairs estimate wires by the kit's average over all layers. Timing on M6
+# and M7 alone missed the column logic by 200 to 400 ps at global route.
+set tree_estimate_layers average
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+# The supply stacks from M5 to M8 stand 5.4 um apart under every M8 strap, and their M6 and M7
+# pads close about 15% of the M6 tracks and 5% of the M7 tracks. Global routing does not count
+# them, and the detailed router then met thousands of shorts there.
+set global_route_adjustments {M6 0.2 M7 0.1}
+
+# Seconds after which the router stops and leaves its markers for the count.
+set route_time_limit 3600
+
+# FILL
+# A row takes fill of each threshold voltage that its cells use.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -26,11 +26,16 @@ proc instance_box {block name} {
   return [$inst getBBox]
 }
 
-proc set_wire_values {} {
-  global routing_layers estimate_layers
+proc set_wire_values {{layers ""}} {
+  global routing_layers clock_routing_layers estimate_layers
+  if {$layers eq ""} {
+    set layers $estimate_layers
+  }
   set_layer_values
-  set_wire_rc -signal -layers $estimate_layers
-  set_routing_layers -signal $routing_layers -clock $routing_layers
+  if {$layers ne "average"} {
+    set_wire_rc -signal -layers $layers
+  }
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 }
 
 # CORNERS
@@ -96,4 +101,40 @@ proc slack_lines {mode} {
     }
   }
   return $lines
+}
+
+# HOLD REPAIR
+# Hold repair may also use the kit's delay cells, whose fractional sizes the general rule bars.
+# One of them replaces about four small buffers on a scan hop.
+proc hold_repair {} {
+  global hold_cells hold_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
+
+# CELL COUNTS
+# Standard cells without taps and fill, with the buffers, the hold buffers and the clock tree's cells.
+proc cell_counts {} {
+  set cells 0
+  set buffers 0
+  set hold 0
+  set clock 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      incr buffers
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+    if {[regexp {^(clkbuf|clkload|clock_)} [$inst getName]]} {
+      incr clock
+    }
+  }
+  return "cells $cells buffers $buffers hold_buffers $hold clock_cells $clock"
 }

@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage_corners cts
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_wire_values
+
+# ROUTES
+# Signals take M2 to M7, which leaves only M6 and M7 over the partitions. M8 and M9 carry power alone.
+set congestion $results/reports/congestion.rpt
+file delete $congestion
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set first_lines [slack_lines func]
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+hold_repair
+
+set ::SIGNOFF_MODE shift
+read_constraints $::env(FLOW_SDC)
+hold_repair
+set ::SIGNOFF_MODE func
+read_constraints $::env(FLOW_SDC)
+
+# Hold repair may slow a port path that also has little setup slack, so setup gets a last pass.
+repair_timing -setup -skip_pin_swap
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# The incremental update routes the repaired nets around the others and can leave overflow that a
+# full route clears.
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# REPORT
+# The congestion report lists each gcell edge that is left over capacity.
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [regexp -all -line {^violation type} [exec cat $congestion]]
+}
+set report [open $results/reports/global_route.rpt w]
+puts $report "overflowed gcell edges $overflow"
+puts $report [cell_counts]
+foreach line $first_lines {
+  puts $report "before repair $line"
+}
+foreach line [slack_lines func] {
+  puts $report $line
+}
+set ::SIGNOFF_MODE shift
+read_constraints $::env(FLOW_SDC)
+foreach line [slack_lines shift] {
+  puts $report $line
+}
+set ::SIGNOFF_MODE func
+read_constraints $::env(FLOW_SDC)
+close $report
+puts [exec cat $results/reports/global_route.rpt]
+report_design_area
+
+write_guides $results/global_route.guide
+save_stage global_route
+if {$overflow > 0} {
+  error "global routing left $overflow gcell edges over capacity, see $congestion"
+}
