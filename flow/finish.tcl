@@ -67,8 +67,14 @@ if {[llength $gaps] > 0} {
 
 # CHECKS
 check_placement -verbose -report_file_name $results/reports/final_placement.rpt
+# A route let through with overflow leaves opens and shorts, which are
+# counted here and left for the router's markers to show.
+set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"}]
 set wiring_faults [check_wiring]
-if {$wiring_faults != 0} {
+set sink [open $results/reports/final_counts.rpt w]
+puts $sink "wiring_faults $wiring_faults"
+close $sink
+if {$wiring_faults != 0 && !$allow_congestion} {
   error "check_wiring found $wiring_faults faults"
 }
 foreach net {VDD VSS} {

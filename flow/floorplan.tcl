@@ -89,56 +89,21 @@ foreach name $placed_macros {
   lappend macro_boxes [list $name $box]
 }
 
-# GUIDES
-# The logic that shares a station or master macro's generate scope (its
-# compare and row registers) is kept in the channel that the macro's pins
-# face, level with the macro.
-lassign $macro_halo halo_x halo_y
-dict for {column spec} $macro_columns {
-  if {![dict exists $spec guide]} {
-    continue
-  }
-  set guide_width [dict get $spec guide]
-  foreach name $placed_macros {
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    if {[$box xMin] != [microns [dict get $spec x]]} {
-      continue
-    }
-    if {![regexp {^(.+)\.[^.]+\.[^.]+$} $name -> scope]} {
-      error "macro $name has no enclosing scope for its guide"
-    }
-    if {[dict get $spec orient] eq "R0"} {
-      set x_high [expr {[$box xMin] - [microns $halo_x]}]
-      set x_low [expr {$x_high - [microns $guide_width]}]
-    } else {
-      set x_low [expr {[$box xMax] + [microns $halo_x]}]
-      set x_high [expr {$x_low + [microns $guide_width]}]
-    }
-    set members {}
-    foreach cell [$block getInsts] {
-      if {[string first "$scope." [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
-        lappend members $cell
-      }
-    }
-    if {[llength $members] == 0} {
-      error "no logic shares the scope $scope of macro $name"
-    }
-    set region [odb::dbRegion_create $block "guide_[$inst getId]"]
-    odb::dbBox_create $region $x_low [$box yMin] $x_high [$box yMax]
-    set group [odb::dbGroup_create $region "guide_[$inst getId]"]
-    foreach cell $members {
-      $group addInst $cell
-    }
-    puts "guide for $scope: [llength $members] cells beside $name"
-  }
-}
-
 # PINS
 set hor_layer [dict get $pin_layers horizontal]
 set ver_layer [dict get $pin_layers vertical]
+# A pattern NAME[LOW:HIGH] stands for those bits of a bus port.
 foreach {patterns region} $pin_regions {
-  set ports [get_ports -quiet $patterns]
+  set ports {}
+  foreach pattern $patterns {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> bus low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend ports {*}[get_ports -quiet "$bus\\\[$bit\\\]"]
+      }
+    } else {
+      lappend ports {*}[get_ports -quiet $pattern]
+    }
+  }
   if {[llength $ports] == 0} {
     error "pin region $region matches no port: $patterns"
   }

@@ -3,6 +3,7 @@
 PLACE_LEVELS := rrp_lane rrp_learner
 PLACE_STAGES := floorplan scan_swap global_place scan_stitch repair detail_place
 FLOW_THREADS ?= 8
+ROUTE_ALLOW_CONGESTION ?= 0
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PICTURE_TOOL ?= openroad
 PYTHON ?= python3
@@ -39,7 +40,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@echo "$(1): $(2)"
 	@start=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_NETLIST=$(call netlist_of,$(1)) FLOW_SDC=$(call sdc_of,$(1)) \
+	FLOW_NETLIST=$(call netlist_of,$(1)) FLOW_SDC=$(call sdc_of,$(1)) ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) \
 	$(PNR) -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	|| { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
 	echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s"

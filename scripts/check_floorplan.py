@@ -42,6 +42,7 @@ puts [json::write object \
     [json::write string [dict get $pin_layers vertical]]] \
   routing_layers [json::write string $routing_layers] \
   place_density $place_density \
+  corridor_height $corridor_height \
   scan_chains $scan_chains \
   scan_exclude [json::write array {*}[lmap p $scan_exclude {json::write string $p}]]]
 """
@@ -153,6 +154,15 @@ def cell_sizes(platform):
 
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def port_matches(name, pattern):
+    bits = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", pattern)
+    if bits:
+        bus, low, high = bits.group(1), int(bits.group(2)), int(bits.group(3))
+        found = re.fullmatch(re.escape(bus) + r"\[(\d+)\]", name)
+        return bool(found) and low <= int(found.group(1)) <= high
+    return fnmatch.fnmatchcase(name, pattern)
 
 
 def parse_region(region):
@@ -275,6 +285,43 @@ def main():
             far.append(name)
     findings.check(not far, f"{len(far)} cells farther than {TAP_REACH_UM} um from a tap in their row {far[:3]}")
 
+    # COLUMN CROSSINGS
+    # Horizontal wires pass a column only through its corridors, so the nets
+    # with pins on both sides of it are its share of the corridors' tracks.
+    for column in settings["columns"]:
+        spans = []
+        right = column["x"]
+        for name, comp in placed.items():
+            if abs(comp["x"] - column["x"]) < 1e-3:
+                width, height = macro_size[comp["master"]]
+                spans.append((comp["y"], comp["y"] + height))
+                right = max(right, comp["x"] + width)
+        edges = [core_y0] + [y for span in sorted(spans) for y in span] + [core_y1]
+        gaps = [high - low for low, high in zip(edges[::2], edges[1::2])]
+        corridors = sum(gap for gap in gaps if 0 < gap <= settings["corridor_height"])
+        open_height = sum(gap for gap in gaps if gap > settings["corridor_height"])
+        crossing = 0
+        for net, connections in design["nets"].items():
+            xs = []
+            for inst, pin in connections:
+                if inst == "PIN":
+                    x = design["pins"].get(pin, {}).get("x")
+                else:
+                    comp = components.get(inst, {})
+                    if not comp.get("placed"):
+                        continue
+                    if comp["master"] in macro_size:
+                        width = macro_size[comp["master"]][0]
+                        x = comp["x"] + (width if comp["orient"] == "FN" else 0)
+                    else:
+                        x = comp["x"] + std_size.get(comp["master"], (0, 0))[0] / 2
+                if x is not None:
+                    xs.append(x)
+            if xs and min(xs) < column["x"] and max(xs) > right:
+                crossing += 1
+        findings.lines.append(f"note column {column['name']}: {crossing} nets cross it, "
+                              f"through {corridors:.2f} um of corridors and {open_height:.2f} um of open core")
+
     # PINS
     horizontal_layer, vertical_layer = settings["pin_layers"]
     edge_of_layer = {"left": horizontal_layer, "right": horizontal_layer,
@@ -284,7 +331,7 @@ def main():
     for region in settings["pin_regions"]:
         edge, low, high = parse_region(region["region"])
         names = [name for name in signal_pins
-                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in region["patterns"])]
+                 if any(port_matches(name, pattern) for pattern in region["patterns"])]
         findings.check(bool(names), f"pin region {region['region']} matches ports {region['patterns']}")
         wrong = []
         for name in names:

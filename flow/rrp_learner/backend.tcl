@@ -16,6 +16,11 @@ set congestion_adjustment 0.3
 # Seconds after which the router stops, leaving its markers for the count.
 set route_time_limit 3600
 
+# A route let through with overflow gets a fixed number of iterations and
+# less time, because it cannot end clean.
+set congested_route_iterations 8
+set congested_route_time_limit 900
+
 # FILL
 # Each gap takes fill of its neighbours' threshold implant.
 set filler_masters {}

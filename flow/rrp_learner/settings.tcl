@@ -7,34 +7,35 @@ set macro_grid {0.432 0.048}
 set corridor_height 12.0
 
 # Each column lists its macros bottom to top by master and instance name.
-# The stacks abut, so horizontal wires cross a column only below it and
-# in the corridor between its second and third macros (174.48 to 179.76),
-# which lines up across all columns.
+# The master stacks leave four corridors of 2.88 um, level across both
+# columns, for the horizontal wires: one below the first macro and one
+# between each pair. The event macros sit at the top of the compare
+# channel between the two master columns.
 set macro_columns {
   master_west {
     x 8.640 orient MY
     macros {
-      {fakeram_256x128 *master* 0 6.48}
-      {fakeram_256x128 *master* 1 90.48}
-      {fakeram_256x128 *master* 2 179.76}
-      {fakeram_256x128 *master* 3 263.76}
+      {fakeram_256x128 *master* 0 3.120}
+      {fakeram_256x128 *master* 1 90.000}
+      {fakeram_256x128 *master* 2 176.880}
+      {fakeram_256x128 *master* 3 263.760}
     }
   }
   master_east {
-    x 39.744 orient R0
+    x 49.248 orient R0
     macros {
-      {fakeram_256x128 *master* 4 6.48}
-      {fakeram_256x128 *master* 5 90.48}
-      {fakeram_256x128 *master* 6 179.76}
-      {fakeram_256x128 *master* 7 263.76}
+      {fakeram_256x128 *master* 4 3.120}
+      {fakeram_256x128 *master* 5 90.000}
+      {fakeram_256x128 *master* 6 176.880}
+      {fakeram_256x128 *master* 7 263.760}
     }
   }
   event {
-    x 62.640 orient R0
+    x 37.152 orient R0
     macros {
-      {fakeregfile_32x46  *queue* 0 155.52}
-      {fakeregfile_32x46  *queue* 1 181.44}
-      {fakeregfile_128x64 *age*   0 200.88}
+      {fakeregfile_32x46  *queue* 0 278.640}
+      {fakeregfile_32x46  *queue* 1 296.400}
+      {fakeregfile_128x64 *age*   0 314.112}
     }
   }
 }
@@ -42,10 +43,8 @@ set macro_columns {
 # PINS
 set pin_layers {horizontal M4 vertical M5}
 set pin_regions {
-  {rpl_west_valid rpl_west_data*}              left:20-174
-  {lrn0_valid lrn0_data* lrn1_valid lrn1_data*} left:186-340
-  {rpl_east_valid rpl_east_data*}              right:8-150
-  {lrn2_valid lrn2_data* lrn3_valid lrn3_data*} right:240-345
+  {rpl_west_valid rpl_west_data* lrn0_valid lrn0_data* lrn1_valid lrn1_data*} left:2-346
+  {rpl_east_valid rpl_east_data* lrn2_valid lrn2_data* lrn3_valid lrn3_data*} right:2-346
   {clk rst_n init_done slot_sync cfg_* scan_en test_mode scan_in* scan_out*} bottom:1-60
 }
 
@@ -67,3 +66,13 @@ set scan_chains 4
 
 # Flops of the synchronizers keep their plain masters and stay off the chains.
 set scan_exclude {*u_*sync*stage*}
+
+# REGIONS
+# Global placement holds the logic in the compare channel, which both
+# master columns face.
+set placement_regions {
+  rest {
+    boxes {{26.360 0.270 48.248 348.000}}
+    seeds *
+  }
+}
