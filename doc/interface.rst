@@ -617,7 +617,8 @@ register for each lane:
   frame from that station.
 
 A round-robin arbiter moves at most one new or move a cycle into the 32-entry
-queue. Refreshes never enter the queue.
+queue. Refreshes never enter the queue. The order in which refreshes of several lanes are served
+is free, and a lane's refreshes may wait behind those of others.
 
 The learner carries out one operation a slot: an event from the queue, or a
 maintenance step (a ring table access, then a flush step, then an aging

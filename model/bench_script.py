@@ -177,7 +177,7 @@ class Script:
     # RING
     def ring_raw(self, stop, write, addr, data=0, allow=ALLOW_DONE, expect=0, mask=0, alternate=None,
                  nowait=False, poll=0, launch_sync=False, same_flit=False, res_slot=None,
-                 at_least=False, force=False, keep=None, compare=None):
+                 at_least=False, at_most=False, force=False, keep=None, compare=None, since=None):
         self.tag = (self.tag + 1) & 0xFF
         low = addr & 0xFFFF
         low |= (data & MASK32) << 16
@@ -201,6 +201,9 @@ class Script:
             low |= (keep << 193) | (1 << 201)
         if compare is not None:
             low |= (compare << 193) | (1 << 202)
+        low |= int(at_most) << 203
+        if since is not None:
+            low |= (since << 193) | (1 << 204)
         self.emit(OP_RING, low=low)
 
     def ring(self, stop, write, addr, data=0, nowait=False, mask=None, **options):

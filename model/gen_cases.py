@@ -6,13 +6,13 @@ import random
 
 from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE
 from rrp_model import (
-    LANES, WAYS, STOP_LEARNER, STOP_TOP, MASK32, set_hash, KIND_UNICAST,
+    LANES, WAYS, SETS, STOP_LEARNER, STOP_TOP, MASK32, set_hash, KIND_UNICAST,
     LANE_CTRL, LANE_STATUS, LANE_THRESH, LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN,
     LANE_CNT_FLOOD, LANE_CNT_LEARN, TBL_INDEX, TBL_DATA_LO, TBL_DATA_HI, TBL_CMD, TABLE_STATION, TABLE_VLAN,
     LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
     LEARNER_FLUSH, LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
-    LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED, TOP_ID, TOP_STATUS, TOP_CNT_RES0, TOP_CNT_RES1,
-    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW)
+    LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED, CMD_ADD_STATIC, CMD_READ_MASTER, TOP_ID, TOP_STATUS, TOP_CNT_RES0, TOP_CNT_RES1,
+    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW, Entry)
 
 GENERATOR = "model/gen_cases.py"
 BROADCAST = 0xFFFF_FFFF_FFFF
@@ -189,6 +189,29 @@ def test_forward(script):
     script.drain()
     script.check_tables(target, range(7))
 
+    # full sets whose indexes differ from set 0 in one bit each, written after set 0: every master
+    # and replica row keeps its own set
+    script.note(7)
+    master = script.model.learner.master
+    centre = next(index for index in range(SETS)
+                  if not any(any(master[index ^ flip]) for flip in [0] + [1 << bit for bit in range(8)]))
+    base = [(mac_in_set(centre, FID_A, 0x4100 + way), 32 + way % 8) for way in range(WAYS)]
+    learn(script, base, lanes=[0, 1, 2, 3])
+    for bit in range(8):
+        neighbours = [(mac_in_set(centre ^ (1 << bit), FID_A, 0x4200 + 16 * bit + way), 24 + way % 8)
+                      for way in range(WAYS)]
+        learn(script, neighbours, lanes=[0, 1, 2, 3])
+    for number in range(WAYS * 9):
+        probe(script, mac_in_set(centre, FID_A, 0x4100 + number) if number < WAYS else
+              mac_in_set(centre ^ (1 << (number // WAYS - 1)), FID_A, 0x4200 + number - WAYS),
+              lanes=[number % LANES])
+    script.drain()
+    with script.parallel():
+        for way in range(WAYS):
+            script.read_master(centre, way)
+            script.read_replica(way % LANES, centre, way)
+    script.rsync()
+
     check_lane_counters(script)
     check_learner_counters(script)
     script.rd(STOP_TOP, TOP_CNT_RES0, res_slot=0)
@@ -197,6 +220,32 @@ def test_forward(script):
 
 
 # LEARNING
+
+def exhaust_buckets(script, movers, spare, twins=None):
+    """Moves every mover to each port in turn, one frame a slot, so that the last movers of each
+    round find the bucket empty. The movers start on port 47, and the spare stands in for the one that
+    stays there. With twins, two lanes also learn a new station in one slot on every sixth port."""
+    learn(script, [(mac, 47) for mac in movers], lanes=[0, 1, 2, 3])
+    for port in range(48):
+        batch = movers
+        if port == 47:
+            learn(script, [(spare, 0)])
+            batch = movers[:-1] + [spare]
+        if twins is not None and port % 6 == 0:
+            twin = station(twins + port)
+            script.dsc(0, BROADCAST, twin, VID_A, 0, port, strict=False)
+            script.dsc(1, BROADCAST, twin, VID_A, 0, port, strict=False)
+            script.bubble(2)
+            script.bubble(3)
+        for number, mac in enumerate(batch):
+            for lane in range(LANES):
+                if lane == number % LANES:
+                    script.dsc(lane, BROADCAST, mac, VID_A, 0, port, strict=False)
+                else:
+                    script.bubble(lane)
+    script.settle()
+    return movers + [spare]
+
 
 def test_learn(script):
     # the token refill period is set before anything else, so that no refill falls in the test
@@ -306,9 +355,92 @@ def test_learn(script):
     probe(script, racer, src=5)
     script.settle()
 
+    # every port's bucket within one refill interval: four moves, then a fifth discarded with its
+    # station left on the old port; a same-port event from a second lane in the same slot takes no token
+    script.note(7)
+    movers = [station(0x5D0 + k) for k in range(5)]
+    for mac in exhaust_buckets(script, movers, station(0x5DF), twins=0x5E0):
+        probe(script, mac)
+    for port in range(0, 48, 6):
+        probe(script, station(0x5E0 + port))
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED))
+
+    # refills stop at MOVE_DEPTH in every bucket
+    script.note(8)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_DEPTH, 6)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 2)
+    script.wait(400)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0xFFFF)
+    script.rsync()
+    script.model.learner.refill_full()
+    movers = [station(0x5E80 + k) for k in range(7)]
+    for mac in exhaust_buckets(script, movers, station(0x5E8F)):
+        probe(script, mac)
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_MOVE_LIMITED,))
+
+    # an event that waits in the queue behind a walk while a static write of its key overtakes it
+    script.note(9)
+    blocked_set = 0xB7
+    blocked = mac_in_set(blocked_set, FID_A, 0x5F80)
+    word = (12 << 56) | (FID_A << 48) | blocked
+    script.wr(STOP_LEARNER, TBL_DATA_LO, word & MASK32)
+    script.wr(STOP_LEARNER, TBL_DATA_HI, word >> 32)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_FID | (0xEE << 16))
+    backlog = []
+    number = 0
+    while len(backlog) < 47:
+        mac = station(0x5F00 + number, salt=0x5F)
+        number += 1
+        if set_hash(FID_A, mac) != blocked_set:
+            backlog.append(mac)
+    for number, mac in enumerate(backlog + [blocked]):
+        for lane in range(LANES):
+            if lane == number % LANES:
+                script.dsc(lane, BROADCAST, mac, VID_A, 0, 13 + lane, strict=False)
+            else:
+                script.bubble(lane)
+    script.wait(180)
+    script.wr(STOP_LEARNER, TBL_CMD, CMD_ADD_STATIC)
+    script.settle()
+    script.wait_learner_idle()
+    probe(script, blocked)
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_STATIC_BLOCKED, LEARNER_CNT_DROPPED))
+
     check_lane_counters(script)
     check_learner_counters(script, (LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
                                     LEARNER_CNT_AGED))
+
+    # moves to one port in every slot with a refill every two slots: about half are discarded
+    script.note(10)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 2)
+    burst = [station(0x5C00 + k, salt=0x5C) for k in range(40)]
+    learn(script, [(mac, 8) for mac in burst], lanes=[0, 1, 2, 3])
+    limited_before = script.model.learner.counters[LEARNER_CNT_MOVE_LIMITED]
+    for number, mac in enumerate(burst):
+        for lane in range(LANES):
+            if lane == number % LANES:
+                script.dsc(lane, BROADCAST, mac, VID_A, 0, 7, strict=False)
+            else:
+                script.bubble(lane)
+    script.model.pending = []
+    script.model.learner.counters[LEARNER_CNT_EVENTS] += len(burst)
+    script.settle()
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_MOVE_LIMITED, expect=limited_before + 12, mask=MASK32,
+                    at_least=True)
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_MOVE_LIMITED, expect=limited_before + 18, mask=MASK32,
+                    at_most=True)
+    script.model.uncertain.add((STOP_LEARNER, LEARNER_CNT_MOVE_LIMITED))
+    for port in (7, 8):
+        script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (port << 8))
+        script.model.learner.flush(FLUSH_PORT, port, 0)
+        script.wait_learner_idle()
+    for mac in burst[::5]:
+        probe(script, mac)
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED))
     script.end()
 
 
@@ -352,6 +484,15 @@ def test_static_aging(script):
     script.static(FID_A, mac_in_set(target, FID_A, 0x6F1), 45)
     script.settle()
     check_learner_counters(script, (LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED))
+    # a static write of a key that is already static rewrites it in place, also in a full set, and
+    # frames from static stations on other ports send no learn event
+    script.static(FID_A, statics[0], 33)
+    script.settle()
+    probe(script, statics[0])
+    for number, mac in enumerate(statics + [fifteenth]):
+        script.dsc(number % LANES, BROADCAST, mac, VID_A, 0, 46)
+    script.settle()
+    check_learner_counters(script, (LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED))
     for number, mac in enumerate(statics[:4]):
         script.static(FID_A, mac, number, delete=True)
     script.settle()
@@ -364,6 +505,12 @@ def test_static_aging(script):
     kept_static = station(0x7A0)
     script.static(FID_A, kept_static, 21)
     script.settle()
+    # four full sets, two of each half of an age row, for refreshes and expiries in every way
+    master = script.model.learner.master
+    block = next(index for index in range(0, SETS, 4) if not any(any(master[index + k]) for k in range(4)))
+    matrix = [[(mac_in_set(block + offset, FID_A, 0x7400 + 16 * offset + way), 24 + way % 8) for way in range(WAYS)]
+              for offset in range(4)]
+    learn(script, [entry for row in matrix for entry in row], lanes=[0, 1, 2, 3])
 
     # three sweeps; the bench follows them through the running bit
     period = 3500
@@ -378,6 +525,15 @@ def test_static_aging(script):
     # refresh of a valid entry between sweeps
     refreshed = aging[0]
     script.dsc(0, station(0x6FF), refreshed[0], VID_A, 0, refreshed[1])
+    # odd ways of the first two matrix sets and even ways of the other two; every lane's last learn
+    # event is one of these refreshes
+    kept = [row[way] for offset, row in enumerate(matrix) for way in range(WAYS) if way % 2 == (offset < 2)]
+    for number, (mac, port) in enumerate(kept):
+        for lane in range(LANES):
+            if lane == number % LANES:
+                script.dsc(lane, BROADCAST, mac, VID_A, 0, port, strict=False)
+            else:
+                script.bubble(lane)
     script.settle()
     script.read_age(set_hash(FID_A, refreshed[0]), script.model.learner.find(FID_A, refreshed[0]))
     script.rsync()
@@ -389,6 +545,8 @@ def test_static_aging(script):
     probe(script, kept_static)
     for mac in statics[4:8]:
         probe(script, mac)
+    for number, (mac, _) in enumerate(entry for row in matrix for entry in row):
+        probe(script, mac, lanes=[number % LANES])
     script.settle()
     script.rd(STOP_LEARNER, LEARNER_CNT_AGED)
 
@@ -401,9 +559,36 @@ def test_static_aging(script):
     probe(script, kept_static)
     for mac in statics[4:]:
         probe(script, mac, lanes=[0])
+    for number, (mac, _) in enumerate(entry for row in matrix for entry in row):
+        probe(script, mac, lanes=[number % LANES])
     script.settle()
     script.check_tables(set_hash(FID_A, kept_static), [0])
     script.check_tables(target, [4, WAYS - 1])
+
+    # a full set of hit entries with two static ways: fourteen new stations take the fourteen
+    # dynamic ways in turn, wherever the round-robin pointer starts
+    script.note(3)
+    master = script.model.learner.master
+    crowded = next(index for index in range(SETS) if not any(master[index]))
+    olds = [mac_in_set(crowded, FID_A, 0x7C00 + k) for k in range(14)]
+    walls = [mac_in_set(crowded, FID_A, 0x7C20 + k) for k in range(2)]
+    learn(script, [(mac, 30) for mac in olds[:3]])
+    script.static(FID_A, walls[0], 31)
+    learn(script, [(mac, 30) for mac in olds[3:11]])
+    script.static(FID_A, walls[1], 31)
+    learn(script, [(mac, 30) for mac in olds[11:]])
+    news = [mac_in_set(crowded, FID_A, 0x7C40 + k) for k in range(14)]
+    for mac in news:
+        script.dsc(0, BROADCAST, mac, VID_A, 0, 32, strict=False)
+    script.model.pending = []
+    learner = script.model.learner
+    for old, new in zip(olds, news):
+        learner.master[crowded][learner.find(FID_A, old)] = Entry(new, FID_A, 32)
+    learner.counters[LEARNER_CNT_EVENTS] += len(news)
+    script.settle()
+    for number, mac in enumerate(olds + news + walls):
+        probe(script, mac, lanes=[number % LANES])
+    script.drain()
 
     check_learner_counters(script)
     check_lane_counters(script)
@@ -411,6 +596,12 @@ def test_static_aging(script):
 
 
 # FLUSHES
+
+# Events counted 1,200 load frames into a walk under full load, one slot in two for events. The
+# sequencer is about 32 frames ahead of the transfers and the two reads take a ring round trip each.
+WALK_EVENTS_LOW = 540
+WALK_EVENTS_HIGH = 640
+
 
 def test_flush(script):
     standard_config(script)
@@ -422,6 +613,9 @@ def test_flush(script):
     layout = [(doomed[0], 5), (doomed[1], 9), (doomed[2], 9), (doomed[3], 5), (doomed[4], 9)]
     for mac, port in layout:
         learn(script, [(mac, port)])
+    # the rest of the set, so that every way holds a station of the flushed port or of another
+    layout += [(mac_in_set(target, FID_A, 0x810 + k), 5 if k % 2 else 9) for k in range(WAYS - 5)]
+    learn(script, layout[5:])
     others = [(station(0x880 + k), 5 if k % 2 else 7) for k in range(12)]
     learn(script, others, lanes=[0, 1, 2, 3])
     script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (5 << 8))
@@ -449,11 +643,16 @@ def test_flush(script):
         probe(script, mac, vid=VID_A)
     probe(script, fixed, vid=VID_B)
     script.settle()
+    edges = [(mac_in_set(index, FID_A, 0x9C0 + index), 11) for index in (0x00, 0x01, 0x7F, 0x80, 0xFE)]
+    edges += [(mac_in_set(0xFF, FID_A, 0x9D0 + way), 12 + way % 4) for way in range(WAYS)]
+    learn(script, edges, lanes=[0, 1, 2, 3])
     script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
     script.model.learner.flush(FLUSH_ALL, 0, 0)
     script.wait_learner_idle()
     for mac, _ in others:
         probe(script, mac)
+    for number, (mac, _) in enumerate(edges):
+        probe(script, mac, lanes=[number % LANES])
     probe(script, fixed, vid=VID_B)
     script.settle()
 
@@ -473,12 +672,19 @@ def test_flush(script):
     while len(load) < 4200:
         mac = station(0xB000 + number, salt=0x0B)
         number += 1
-        if set_hash(FID_A, mac) != victim_set:
+        # the load stays out of the destination's set, where it would take the round-robin way
+        if set_hash(FID_A, mac) not in (victim_set, set_hash(FID_A, keeper)):
             load.append(mac)
     with script.concurrent():
         script.stream(1, 4400, keeper, refreshed, VID_A, 3, 6)
-        for mac in load:
+        for number, mac in enumerate(load):
             script.dsc(0, keeper, mac, VID_A, 1, 7, strict=False)
+            if number == 1200:
+                # while both wait, events and walk steps alternate exactly
+                script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, expect=events_before + WALK_EVENTS_LOW,
+                                mask=MASK32, at_least=True)
+                script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, expect=events_before + WALK_EVENTS_HIGH,
+                                mask=MASK32, at_most=True)
     script.model.pending = []
     for counter in (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED):
         script.model.uncertain.add((STOP_LEARNER, counter))
@@ -509,6 +715,28 @@ def test_flush(script):
     script.model.learner.master_install(FID_A, refreshed, 6)
     script.check_tables(victim_set, [0, 1])
     check_lane_counters(script)
+
+    # a flush written during a sweep starts in the cycle after the sweep's last step and must still
+    # reach every row of sets 0 and 1, the first it walks
+    script.note(4)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.model.learner.flush(FLUSH_ALL, 0, 0)
+    script.wait_learner_idle()
+    master = script.model.learner.master
+    corner = [(mac_in_set(index, FID_A, 0xC00 + 0x20 * index + way), 20 + way % 8)
+              for index in (0x00, 0x01) for way in range(WAYS) if master[index][way] is None]
+    learn(script, corner, lanes=[0, 1, 2, 3])
+    script.wr(STOP_LEARNER, LEARNER_AGE_PERIOD, 5000)
+    script.wr(STOP_LEARNER, LEARNER_CTRL, 1)
+    script.poll(STOP_LEARNER, LEARNER_STATUS, 0x3, 0x3, limit=20000)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_ALL)
+    script.wr(STOP_LEARNER, LEARNER_CTRL, 0)
+    script.model.learner.sweep()
+    script.model.learner.flush(FLUSH_ALL, 0, 0)
+    script.wait_learner_idle()
+    for number, (mac, _) in enumerate(corner):
+        probe(script, mac, lanes=[number % LANES])
+    script.drain()
     script.end()
 
 
@@ -630,8 +858,10 @@ def test_ring(script):
             script.wr(lane, TBL_DATA_HI, 0x8765_4321 - lane, nowait=True)
             script.rd(lane, TBL_DATA_LO, nowait=True)
             script.rd(lane, TBL_DATA_HI, nowait=True)
+            script.rd(lane, TBL_INDEX, nowait=True)
             script.wr(lane, LANE_CTRL, 0, nowait=True)
             script.rd(lane, LANE_CTRL, nowait=True)
+            script.rd(lane, TBL_INDEX, nowait=True)
             # read-only registers ignore writes
             script.wr(lane, LANE_STATUS, 0, nowait=True)
             script.rd(lane, LANE_STATUS, nowait=True)
@@ -650,6 +880,7 @@ def test_ring(script):
         script.wr(STOP_LEARNER, TBL_DATA_HI, 0x0BAD_BEEF, nowait=True)
         script.rd(STOP_LEARNER, TBL_DATA_LO, nowait=True)
         script.rd(STOP_LEARNER, TBL_DATA_HI, nowait=True)
+        script.rd(STOP_LEARNER, TBL_INDEX, nowait=True)
         script.wr(STOP_LEARNER, LEARNER_CNT_AGED, 7, nowait=True)
         script.rd(STOP_LEARNER, LEARNER_CNT_AGED, nowait=True)
         script.wr(STOP_LEARNER, LEARNER_STATUS, 0, nowait=True)
@@ -945,6 +1176,11 @@ def test_reset_min(script):
 
 # WHERE REQUESTS MEET
 
+# A learner table access made 150 slots into a stream of two new stations a slot is answered when
+# about 160 events have been processed. Events alone would fill 600 slots and then drain the queue.
+TABLE_TURN_EVENTS = 400
+
+
 def test_protocol(script):
     standard_config(script)
     base = [(station(0x100), 5), (station(0x101), 9)]
@@ -1131,6 +1367,45 @@ def test_protocol(script):
     script.compare_replicas(0x7B, range(2))
     for counter in (LEARNER_CNT_AGED,):
         script.model.uncertain.add((STOP_LEARNER, counter))
+
+    # ring reads and writes of the flood table while every lane looks up a flood group in every slot
+    script.note(8)
+    with script.concurrent():
+        with script.parallel():
+            for lane in range(LANES):
+                for round_number in range(3):
+                    script.read_flood(lane, 2)
+                    script.flood(lane, 200 + round_number, 0x0000_9ABC_5678_1234 ^ (lane << 8) ^ round_number)
+                    script.read_flood(lane, 3)
+        for lane in range(LANES):
+            script.stream(lane, 800, station(0x1FF0), sa_free(lane), VID_A, lane, 40 + lane)
+    script.rsync()
+    script.drain()
+    for lane in range(LANES):
+        script.read_flood(lane, 201)
+    script.rsync()
+
+    # a ring table access to the learner while two lanes send a new station in every slot: the access
+    # takes its turn with the events and is answered long before the queue drains
+    script.note(9)
+    events_seen = 0xF0
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, keep=events_seen)
+    with script.concurrent():
+        for slot in range(600):
+            script.dsc(0, BROADCAST, station(0x2400 + slot, salt=0x24), VID_B, 0, 20, strict=False)
+            script.dsc(2, BROADCAST, station(0x2A00 + slot, salt=0x24), VID_B, 0, 22, strict=False)
+            if slot == 150:
+                script.wr(STOP_LEARNER, TBL_INDEX, 0x010)
+                script.wr(STOP_LEARNER, TBL_CMD, CMD_READ_MASTER)
+                script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_EVENTS, expect=TABLE_TURN_EVENTS, mask=MASK32,
+                                at_most=True, since=events_seen)
+    script.model.pending = []
+    script.settle()
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_FID | (FID_B << 16))
+    script.model.learner.flush(FLUSH_FID, 0, FID_B)
+    script.wait_learner_idle()
+    script.read_master(0x01, 0)
+    script.rsync()
 
     for lane in range(LANES):
         script.model.uncertain.add((lane, LANE_CNT_LEARN))

@@ -221,6 +221,10 @@ class Learner:
             if self.age[index][way] == AGE_VALID:
                 self.age[index][way] = AGE_HIT
 
+    def refill_full(self):
+        """Enough refill intervals have passed for every bucket to reach MOVE_DEPTH."""
+        self.tokens = [max(tokens, self.move_depth) for tokens in self.tokens]
+
     # MAINTENANCE
     def add_static(self, fid, mac, port):
         index = set_hash(fid, mac)

@@ -11,6 +11,8 @@ module rrp_tb;
   localparam int LATENCY_LIMIT = 11;
   localparam int LATENCY_FREE = 9;            // no more than two results ever meet at the merge
   localparam int RESET_GRACE = 8;
+  localparam int READY_RESET_EDGES = 3;       // dscN_ready is low from the third edge after rst_n falls
+  localparam int RESULT_RESET_EDGES = 4;      // results stop once the partitions and the merge have taken the reset
   localparam int CLEAR_CYCLES = 256;
   localparam int INIT_LIMIT = 2000;
   localparam int STALL_LIMIT = 400000;
@@ -204,7 +206,8 @@ module rrp_tb;
 
   // RESET STATE SEEN BY THE CHECKERS
   logic core_checked = 1'b0;                  // the first core reset has acted
-  int unsigned reset_edges = 0;               // edges with rst_n low
+  int unsigned reset_edges = 0;               // edges with rst_n low, counted from the first one after it fell
+  realtime reset_fall_time = 0.0;
   int unsigned release_edges = 0;             // edges since rst_n rose
   logic running = 1'b0;                       // ready cadence started after init
   int unsigned phase = 0;
@@ -303,7 +306,9 @@ module rrp_tb;
 
     // reset tracking
     if (!rst_n) begin
-      reset_edges++;
+      if ($realtime > reset_fall_time) begin
+        reset_edges++;
+      end
       release_edges = 0;
       running = 1'b0;
       if (reset_edges >= RESET_GRACE) begin
@@ -315,7 +320,7 @@ module rrp_tb;
     end
 
     // ready cadence: one cycle in three, lanes 2 and 3 one cycle after lanes 0 and 1
-    if (core_checked && !(!rst_n && reset_edges < RESET_GRACE)) begin
+    if (core_checked && !(!rst_n && reset_edges < READY_RESET_EDGES)) begin
       // the first slot after init may fall to lanes 2 and 3
       if (!running && rst_n && (dsc_ready[0] || dsc_ready[2])) begin
         if (release_edges <= CLEAR_CYCLES) begin
@@ -376,7 +381,7 @@ module rrp_tb;
     end
 
     // results
-    if (core_checked && !(!rst_n && reset_edges < RESET_GRACE)) begin
+    if (core_checked && !(!rst_n && reset_edges < RESULT_RESET_EDGES)) begin
       if (!rst_n && (res0_valid || res1_valid)) begin
         fail("result while the core is in reset");
       end
@@ -613,6 +618,7 @@ module rrp_tb;
     logic [31:0] expect_data;
     logic [31:0] mask;
     logic match;
+    string bound;
     tag = flit[55:48];
     if (!pending_valid[tag]) begin
       fail($sformatf("ring response with no request (%s)", flit_text(flit)));
@@ -639,6 +645,9 @@ module rrp_tb;
     if (flit[61:60] == 2'd2 && flit[31:0] != 32'd0) begin
       fail($sformatf("busy response with data (%s)", flit_text(flit)));
     end
+    if (flit[61:60] == 2'd1 && flit[31:0] != 32'd0) begin
+      fail($sformatf("error response with data (%s)", flit_text(flit)));
+    end
     pending_valid[tag] = 1'b0;
     if (command[153] && flit[61:60] != 2'd0) begin
       retry(command, tag, flit);
@@ -660,13 +669,20 @@ module rrp_tb;
     end
     if (command[202]) begin
       expect_data = kept[command[200:193]];
+    end else if (command[204]) begin
+      expect_data = kept[command[200:193]] + command[79:48];
     end else if (command[157]) begin
       expect_data = res_count[0];
     end else if (command[158]) begin
       expect_data = res_count[1];
     end
+    bound = "";
     if (command[159]) begin
       match = (flit[31:0] & mask) >= (expect_data & mask);
+      bound = "at least ";
+    end else if (command[203]) begin
+      match = (flit[31:0] & mask) <= (expect_data & mask);
+      bound = "at most ";
     end else begin
       match = (flit[31:0] & mask) == (expect_data & mask);
       if (command[154]) begin
@@ -676,7 +692,7 @@ module rrp_tb;
     if (!match && command[153]) begin
       retry(command, tag, flit);
     end else if (!match) begin
-      fail($sformatf("ring read %s, expected %h%s under mask %h", flit_text(flit), expect_data,
+      fail($sformatf("ring read %s, expected %s%h%s under mask %h", flit_text(flit), bound, expect_data,
                      command[154] ? $sformatf(" or %h", command[143:112]) : "", mask));
     end
   endfunction
@@ -807,6 +823,7 @@ module rrp_tb;
     @(posedge clk);
     #(offset_ps / 1000.0);
     rst_n = 1'b0;
+    reset_fall_time = $realtime;
     dsc_valid = '0;
     release_pending(1'b1);
     ring_head = ring_tail;
@@ -852,6 +869,7 @@ module rrp_tb;
     // an edge, and stay low for the specification's 16 ns with both clocks running.
     #(0.05);
     rst_n = 1'b0;
+    reset_fall_time = $realtime;
     ring_rst_n = 1'b0;
     #(17.0);
     ring_rst_n = 1'b1;
