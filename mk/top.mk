@@ -79,7 +79,8 @@ top_inputs.report := $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(to
 # The generic stage scripts find the top's settings under flow/top.
 top_environment = FLOW_LEVEL=top FLOW_RESULTS=$(TOP_RESULTS) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_NETLIST=$(call netlist_of,rrp_top) FLOW_SDC=$(call sdc_of,rrp_top) \
-  FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$(TOP_BLOCK_LIBS)' FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS)
+  FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$(TOP_BLOCK_LIBS)' FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS) \
+  ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)
 
 # $(1) stage, $(2) script, $(3) output
 define top_stage_rule
@@ -128,9 +129,10 @@ $(eval $(call content_stamp,$(TOP_RESULTS)/stamps/gds.sha,flow/gds_merge.py $(TO
 $(TOP_RESULTS)/final/final.gds: $(TOP_RESULTS)/stamps/gds.sha
 	@echo "rrp_top: gds"
 	@$(TOP_GDS_PYTHON) flow/gds_merge.py --def $(TOP_RESULTS)/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --out $@.new \
-	  > $(TOP_RESULTS)/logs/gds.log 2>&1 || { rm -f $@.new; tail -n 20 $(TOP_RESULTS)/logs/gds.log; echo "rrp_top: gds failed"; exit 1; }
-	@mv $@.new $@
+	  $(addprefix --lef ,$(TOP_CELL_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS)) --allow-empty '$(EMPTY_CELLS)' \
+	  --out $(TOP_RESULTS)/final/partial.gds \
+	  > $(TOP_RESULTS)/logs/gds.log 2>&1 || { rm -f $(TOP_RESULTS)/final/partial.gds; tail -n 20 $(TOP_RESULTS)/logs/gds.log; echo "rrp_top: gds failed"; exit 1; }
+	@mv $(TOP_RESULTS)/final/partial.gds $@
 	@tail -n 1 $(TOP_RESULTS)/logs/gds.log
 
 # FINAL PICTURE

@@ -25,6 +25,7 @@ close $report
 puts [exec cat $results/reports/detail_route.rpt]
 
 save_stage detail_route
-if {$markers != 0} {
+set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"}]
+if {$markers != 0 && !$allow_congestion} {
   error "$markers router markers left, see $markers_file"
 }

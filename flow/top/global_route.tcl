@@ -70,6 +70,8 @@ report_design_area
 
 write_guides $results/global_route.guide
 save_stage global_route
-if {$overflow > 0} {
+# A first pass (ROUTE_ALLOW_CONGESTION=1) goes on with overflow so that every open item is found.
+set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"}]
+if {$overflow > 0 && !$allow_congestion} {
   error "global routing left $overflow gcell edges over capacity, see $congestion"
 }

@@ -137,6 +137,10 @@ set global_route_adjustments {M6 0.2 M7 0.1}
 
 # Seconds after which the router stops and leaves its markers for the count.
 set route_time_limit 3600
+# a first pass with overflow stops sooner, since its markers only list the open items
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"} {
+  set route_time_limit 1200
+}
 
 # FILL
 # A row takes fill of each threshold voltage that its cells use.
