@@ -22,6 +22,11 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+[[allow]]
+what = "unread_input"
+names = ["dsc_data[111]", "dsc_data[150]", "dsc_data[151]", "dsc_data[152]", "dsc_data[153]", "dsc_data[154]", "dsc_data[155]", "dsc_data[156]", "dsc_data[157]", "dsc_data[158]", "dsc_data[159]", "test_mode"]
+reason = "dei and the ten reserved descriptor bits are ignored by the specification, and the lane has no clock gate or reset bypass for test mode to steer"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rrp_lane.sdc"]

@@ -26,6 +26,11 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the learner has no clock gate or reset bypass for test mode to steer"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rrp_learner.sdc"]

@@ -1,0 +1,121 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS with 5% OCV and 30 ps
+setup uncertainty (hold at FF with 10 ps); every figure rests on the SRAMs'
+typical-only views and is an estimate. Overflow is in gcell edges at global
+route, DRC in router markers. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 01
+     - 04be6dd
+     - all
+     - synthesis (56,628 cells)
+     - +12, +10, +7 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 02
+     - 3f7cb23
+     - ``rrp_lane``
+     - detailed placement
+     - +46.0
+     - 0
+     - 
+     - 10,879 (trial)
+     - 
+     - 
+   * - 02
+     - 3f7cb23
+     - ``rrp_learner``
+     - detailed placement
+     - +37.3
+     - 0
+     - 
+     - 41,352 (trial)
+     - 
+     - 
+   * - 02
+     - d589b81
+     - ``rrp_top``
+     - detailed placement
+     - +65.0
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - 03
+     - 6b9a684
+     - ``rrp_learner``
+     - global route (study)
+     - +51
+     - 
+     - 
+     - 2,683
+     - 
+     - 
+   * - 04
+     - ec693d3
+     - ``rrp_lane``
+     - clock tree
+     - +1.6
+     - 0
+     - +5.0
+     - 
+     - 
+     - 
+   * - 04
+     - ec693d3
+     - ``rrp_learner``
+     - clock tree
+     - +14.9
+     - 0
+     - +5.4
+     - 
+     - 
+     - 
+   * - 04
+     - f923969
+     - ``rrp_lane``
+     - GDS, first pass
+     - -76.4
+     - -1,376
+     - -19.6
+     - 23,649
+     - 54,192
+     - 1,634
+   * - 04
+     - f923969
+     - ``rrp_learner``
+     - GDS, first pass
+     - +28.4
+     - 0
+     - -4.2
+     - 2,870
+     - 18,734
+     - 
+   * - 04
+     - e14bc6b
+     - ``rrp_top``
+     - GDS, first pass
+     - +6.5
+     - 0
+     - +1.4
+     - 2,623
+     - 4,789
+     - 
