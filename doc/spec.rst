@@ -152,21 +152,28 @@ Insertion delay
 Each partition's clock tree is built to a stated insertion delay from its
 ``clk`` pin to its registers. The top's tree delivers ``clk`` to each
 partition's pin that much earlier than to the top's registers. Registers on
-both sides of a boundary are then clocked together. SRAM clock pins are sinks
-of the same tree as the registers, with no branch of their own.
+both sides of a boundary are then clocked together. SRAM clock pins hang on
+the register tree, each on a leaf buffer of its own, because a pin loads
+about 25 fF and the upper SRAMs stand 120 um from the nearest registers.
 
 .. list-table::
    :header-rows: 1
 
    * - partition
      - target at the slow corner
-     - measured
+     - measured at the slow corner (first clock tree, commit ec693d3)
    * - ``rrp_lane``
      - 200 ps
-     - no layout run yet
+     - 311 ps (186 ps at the fast corner)
    * - ``rrp_learner``
      - 200 ps
-     - no layout run yet
+     - 369 ps (222 ps at the fast corner)
+
+The target is missed because the clock pin is on the south edge of a
+348 um tall partition, which takes ten to twelve buffer levels. The top
+meets it by delaying its own register tree to about 520 ps at the slow
+corner and feeding each partition pin about 200 ps after its root, so that
+the partitions' registers arrive within 24 ps of the top's.
 
 Resets
 ------

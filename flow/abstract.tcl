@@ -15,6 +15,9 @@ switch -- $corner {
   fast {
     set corner_libs [string map {_SS_ _FF_} $slow_libs]
   }
+  typical {
+    set corner_libs [string map {_SS_ _TT_} $slow_libs]
+  }
   default {
     error "no corner named $corner"
   }

@@ -75,7 +75,8 @@ backend-$(1): $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/final/final.png
 abstract-routed-$(1): $(BUILD)/$(1)/final/final.odb
 	@$(MAKE) --no-print-directory abstract-$(1) ABSTRACT_STAGE=final/final
 	@mkdir -p $(BUILD)/$(1)/final/abstract
-	@cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib \
+	@cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typical.lib \
+	  $(BUILD)/$(1)/abstract/$(1)_fast.lib \
 	  $(BUILD)/$(1)/final/abstract/
 endef
 

@@ -4,7 +4,7 @@ PARTITIONS := rrp_lane rrp_learner
 # load and insertion delay the top's tree needs, else from its placement.
 abstract_stage = $(or $(ABSTRACT_STAGE),$(if $(wildcard $(BUILD)/$(1)/final/final.odb),final/final,$(if \
   $(wildcard $(BUILD)/$(1)/cts.odb),cts,detail_place)))
-ABSTRACT_CORNERS := slow fast
+ABSTRACT_CORNERS := slow typical fast
 TOP_RESULTS := $(BUILD)/rrp_top
 TOP_STAGES := floorplan scan_swap bus_place global_place scan_stitch repair detail_place
 
