@@ -76,13 +76,25 @@ set_output_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # SCAN CHAIN ENDS
-# The tester drives and strobes the chain ends on the core clock's edge. Its pads and package get 30%
-# of the shift period each way, which leaves 4 ns for the buffered nets to and from the partitions,
-# whose own chain ends take 60%.
-set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max [expr {0.30 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The tester drives and strobes each chain end on the edge of that chain's clock: clk for chains 0 to
+# 23, ring_clk for chain 24. Its pads and package get 30% of the shift period each way, which leaves
+# 4 ns for the buffered nets to and from the partitions, whose own chain ends take 60%.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_in [get_ports {scan_in[24]}]
+set ring_scan_out [get_ports {scan_out[24]}]
+set_input_delay {*}$core_outside -max [expr {0.30 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {0.30 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ring_outside -max [expr {0.30 * $ring_period}] $ring_scan_in
+set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+set_output_delay {*}$ring_outside -max [expr {0.30 * $ring_period}] $ring_scan_out
+set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # Nothing that the chain ends carry is captured while scan_en is 0, so func mode drops their setup
 # checks and keeps their hold checks.

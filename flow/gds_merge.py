@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -26,7 +27,7 @@ def read_def(arguments):
     # The technology file names its LEFs relative to the DEF, so they are
     # given here in full, and cells come from LEF until the GDS replaces them.
     config = options.lefdef_config
-    config.lef_files = arguments.lef
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     config.macro_resolution_mode = 1
     layout = db.Layout()
     layout.read(arguments.def_file, options)

@@ -83,5 +83,39 @@ The learner is close: its remaining misses are the four open nets, the
 spacing markers of the first-pass route, and port buffers, which the flow
 does not insert yet.
 
+Top (``signoff run signoff/rrp_top.toml --record``, on the routed views of
+the partitions; the top's slack counts its own paths, with the partitions
+timed by their views)::
+
+    PASS  design, bench, coverage, size, structure, equiv, placement, rtl,
+          grid, parasitics, slack (42 of 42), corners, power, gatesim, macros,
+          mutants (30 of 30), exceptions, clocks, sdc
+    FAIL  crossings: 499 crossings with no [[crossing]] entry (since listed:
+          a later --only crossings run passes all ten items)
+    FAIL  electrical: slew/func/SS 175 pins over; worst
+          u_merge.entry_data[414] 0.881 ns (at most 0.32)
+    FAIL  lvs: u_lane2 (rrp_lane) is not at its place in the GDS
+    FAIL  ir: drop/VDD 3.8759 % (at most 2), 27.1 mV at u_learner
+          (221.478, 184.032); drop/VSS 5.0216 %
+    FAIL  constrained: clk to ring_clk: no bound on the paths to
+          u_stop0.u_ring.out_data[62]/SI
+    FAIL  routing: markers of the first-pass route, mostly at the
+          partitions' south edges
+
+Causes and fixes that follow:
+
+- The GDS merge handed the partitions' LEFs to the reader by relative path,
+  which it resolves from the DEF's folder, so it made empty stand-ins and
+  placed the mirrored lanes by their lower-left corner. The merge now gives
+  every LEF by its full path; the top's GDS and its LVS are to be run again.
+- The drop peaks over the learner, which draws 71.9 mW in a 72 um column
+  between the bump rows. The bump pitch is the specification's assumption,
+  so the next step is the top grid's density over the learner and the via
+  stacks down to its M5 straps.
+- The scan input of the ring_clk chain is timed against clk in the SDC; it
+  needs its own clock so that the crossing keeps a bound.
+- The slew misses sit on the long merge and partition nets after hold
+  repair; the top has no repair after routing yet.
+
 What was not run: an ECO, the release check, and any second route of the
-lane. The top's sign-off is recorded below once it has run.
+lane. The flat timing script was not run on the final layouts.
