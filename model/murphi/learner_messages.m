@@ -70,7 +70,7 @@ begin
   return l;
 end;
 
--- ENTRY HELPERS
+-- ENTRY FUNCTIONS
 procedure clear_entry(var e: Entry);
 begin
   e.valid := false;

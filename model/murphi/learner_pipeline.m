@@ -93,7 +93,7 @@ begin
   return 1;
 end;
 
--- ENTRY HELPERS
+-- ENTRY FUNCTIONS
 procedure clear_entry(var e: Entry);
 begin
   e.valid := false;
