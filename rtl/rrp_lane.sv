@@ -344,7 +344,7 @@ module rrp_lane
   logic [127:0]                      station_write_data;
   logic [127:0]                      station_read_data [STATION_ROWS];
   logic [STATION_ROWS-1:0]           station_ring_select;
-  logic [63:0]                       station_ring_part [STATION_ROWS];
+  logic [63:0]                       station_ring_chain [STATION_ROWS+1];
   logic [63:0]                       station_ring_row;
   logic [63:0]                       station_ring_entry;
   logic [STATION_ROWS-1:0][1:0]      row_hit;
@@ -379,6 +379,10 @@ module rrp_lane
 
   assign station_write_data = init_done ? replica_data : '0;
 
+  // The ring read runs through the rows in index order; the floorplan stands the rows in that order along the
+  // compare channel, and the last one in the front channel beside the registers.
+  assign station_ring_chain[0] = '0;
+
   for (genvar row = 0; row < STATION_ROWS; row++) begin : gen_row
     rrp_sram_256x128 u_station (
       .clk        (clk),
@@ -399,17 +403,13 @@ module rrp_lane
       .hit         (row_hit[row]),
       .port        (row_port[row]),
       .static_flag (row_static[row]),
-      .ring_entry  (station_ring_part[row])
+      .ring_in     (station_ring_chain[row]),
+      .ring_out    (station_ring_chain[row+1])
     );
   end
 
   // an invalid entry reads as zeros
-  always_comb begin
-    station_ring_row = '0;
-    for (int row = 0; row < STATION_ROWS; row++) begin
-      station_ring_row = station_ring_row | station_ring_part[row];
-    end
-  end
+  assign station_ring_row = station_ring_chain[STATION_ROWS];
 
   assign station_ring_entry = station_ring_row[ENTRY_VALID_BIT] ? station_ring_row : '0;
 

@@ -1,4 +1,4 @@
-// Station compare of one replica SRAM row, registered beside the macro.
+// Station compare of one replica SRAM row, registered beside the macro, and its link of the ring read chain.
 module rrp_lane_compare
   import rrp_pkg::*;
 (
@@ -8,10 +8,11 @@ module rrp_lane_compare
   input  logic [127:0]    read_data,
   input  logic            ring_select,
   input  logic            ring_odd,
+  input  logic [63:0]     ring_in,      // the selected entry of the rows before this one in the chain
   output logic [1:0]      hit,
   output logic [1:0][5:0] port,
   output logic [1:0]      static_flag,
-  output logic [63:0]     ring_entry
+  output logic [63:0]     ring_out
 );
 
   logic [1:0][ENTRY_BITS-1:0] entry;
@@ -28,6 +29,12 @@ module rrp_lane_compare
   end
 
   // RING READ
-  assign ring_entry = ring_select ? entry[ring_odd] : '0;
+  // Each row adds its entry to the chain beside its own read pins, so that one 64-bit word runs along the
+  // channel instead of every row's read data. The kept link stops synthesis from merging the links of
+  // several rows into one gate, which would draw their read data together.
+  (* keep *) logic [63:0] ring_link;
+
+  assign ring_link = ring_in | (ring_select ? entry[ring_odd] : '0);
+  assign ring_out = ring_link;
 
 endmodule

@@ -395,7 +395,8 @@ module rrp_learner
   logic [STATION_ROWS-1:0][127:0] row_chain;
 
   for (genvar row = 0; row < STATION_ROWS; row++) begin : gen_row
-    // The select chain runs up each column and starts empty at its bottom row.
+    // The select chain runs through each column's rows in index order and starts empty at its first row,
+    // which the floorplan stands at the top, so that the selected row leaves at the bottom.
     logic [127:0] chain_in;
 
     if (row == 0 || row == WEST_ROWS) begin : gen_chain_start

@@ -76,6 +76,11 @@ module rrp_learner_row
   assign write_data = {change[1] ? new_entry : entry[1], change[0] ? new_entry : entry[0]};
 
   // ROW SELECT CHAIN
-  assign chain_out = chain_in | (select ? read_data : '0);
+  // The kept link stops synthesis from merging the links of several rows into one gate, which would draw
+  // their read data together, away from their macros.
+  (* keep *) logic [127:0] chain_link;
+
+  assign chain_link = chain_in | (select ? read_data : '0);
+  assign chain_out = chain_link;
 
 endmodule
