@@ -704,6 +704,8 @@ Where requests meet
      - each lookup sees the whole old or the whole new entry; a descriptor transferred after the write's response uses the new entry
    * - a replica row write and a lookup of the same set
      - the lookup sees the old or the new row, whichever its read follows; the order is free
+   * - a ring read of a station replica entry while a replica row write waits
+     - the read waits for a write cycle with no row pending and returns the row as written; while replica rows keep arriving ahead of each write cycle, it keeps waiting
    * - two lanes learning the same station in one slot
      - the arbiter's order decides; the first is written, and the second finds it (a refresh if on the same port, a move if not)
    * - a flush or aging step and an event on the same set

@@ -95,9 +95,11 @@ ways, and the station and master tables take ``WAYS/2`` macros each.
 
 Above 16 ways three things change:
 
-- Two columns of four station SRAMs fill the partition height, so a fifth
-  row needs a third station column in every lane and in the learner, and a
-  wider outline (about 17 um a partition, 84 um in all).
+- The lane's three macro columns are full (three VLAN and flood macros and
+  eight station rows around the opening), and so are the learner's two
+  master columns. A ninth or tenth row needs a fourth column in every lane
+  and a third in the learner, and a wider outline (about 17 um a partition,
+  84 um in all).
 - One age macro holds 4,096 codes (16 ways of 256 sets), and more ways need
   a second one.
 - The way and row fields of the learn event, the replica row write and the
@@ -561,13 +563,13 @@ strip.
      - 10
      - packet bus stage 2
    * - learner
-     - about 72
+     - about 78
      - ``u_learner`` in R0
    * - lane 2, lane 3
      - about 80 each
      - ``u_lane2``, ``u_lane3`` in MY
    * - east column
-     - about 21
+     - about 15
      - packet bus stage 3, result merge, queue-depth fan-out
 
 The widths sum to 435 um, and the remaining 12 um goes to plain channels
@@ -575,8 +577,10 @@ between partitions, none wider than the specification's 12 um. The
 partitions are 348 um tall and stand on the south strip, which is 10 um tall
 and holds the six ring stops and the reset unit. The ring enters at the
 south-west corner and leaves at the south-east corner, and the stops follow
-the ring order from west to east. Lanes 2 and 3 are mirrored, which turns
-each lane's learner side toward the learner.
+the ring order from west to east. Lanes 2 and 3 are mirrored, so the lanes
+stand symmetric about the learner: each lane's front channel, with its
+descriptor, result and learn event pins, faces the nearer outer edge of the
+die, and the learn events cross one or two partitions on M6 to the learner.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -586,14 +590,36 @@ edge (the west edge in R0), and M1 to M4 are blocked over them. A column
 west of a channel is therefore placed in MY and one east of it in R0, so
 that both face the channel.
 
-- Lane. The station SRAMs stand in two facing columns of four around the
-  compare channel, 336 um of the 348 um height. The two VLAN SRAMs and the
-  flood SRAM stand in a third column (210 um) facing the front-end channel.
-  The three columns take 50 um of the 80 um width, and the rest holds the
-  two channels and the boundary registers.
-- Learner. The master SRAMs use the same two facing columns. A third column
-  holds the age macro and the two queue macros (67 um tall), which do not
-  fit below the master columns.
+- Lane. Station rows 0 to 6 stand in two facing columns around the compare
+  channel, three in the west column and four in the east one. The two VLAN
+  SRAMs, the flood SRAM and station row 7 stand in a third column at the west
+  edge, facing the front-end channel. The two western columns leave the same
+  47 um opening between 217 um and 264 um, through which the descriptor
+  fields, the hits and the ring read pass between the channels. Stacked
+  macros stand 0.24 um apart, and the lower west rows stand 42 um above
+  the east ones, so that their read pins face write pins. Only rows 5 and 6,
+  at the top of both columns, face each other read pin to read pin, where
+  the column heights leave no room to move them. The rows follow the ring
+  read chain: up the compare channel from row 0 to row 6, then row 7 beside
+  the registers.
+- Learner. The master SRAMs stand in two facing columns of four, 2.88 um
+  apart, so that four corridors cross both columns at the same heights. A
+  third column in the compare channel holds the age macro and the two queue
+  macros (67 um tall). Each column's row select chain runs down from its top
+  row to the replica pins on the south edge.
+- No pin faces the back of a macro column, where it could only reach a
+  channel through a corridor. The lane takes its descriptors, results, learn
+  events, queue depths and register requests on the west edge and the replica
+  rows on the south edge below the compare channel. The learner takes each
+  lane's learn events on a side edge at the height of one corridor and sends
+  the replica rows from its south edge.
+
+The first plan stood all eight station rows in the two compare-channel
+columns with no gap, and the learner at 72 um. In that plan about 600 nets
+crossed the lane's west station column through 11.7 um of corridors, and
+global routing overflowed on 10,000 to 16,000 gcell edges in the lane and
+on about 2,700 in the learner (runs, records 03 and 05). The learner now
+takes the 5.8 um that the east column had to spare.
 
 The partitions are sized by their macro columns rather than by cells. Cells
 fill about 20% of the lane's free area and 18% of the learner's.
@@ -635,7 +661,9 @@ Station compare
 
 Each lane compares 1,024 bits of read data against the key in the cycle they
 leave the macros. The compare is placed beside each SRAM's read pins, and
-only the hit bits and port fields leave the compare channel.
+only the hit bits and port fields leave it. Row 7's compare stands in the
+front channel, so the key, row 7's write data and the ring read chain cross
+the opening between the channels.
 
 .. list-table::
    :header-rows: 1
@@ -658,6 +686,34 @@ only the hit bits and port fields leave the compare channel.
      - 543
    * - left of the 1.0 ns cycle
      - about 450
+
+Ring read chain
+~~~~~~~~~~~~~~~
+
+A ring read of a station entry passes the row select of all eight rows in
+turn and ends in the table data register, in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - read data after the clock
+     - 240
+   * - way select and eight links, about 30 each
+     - 265
+   * - about 440 um of buffered wire along the chain
+     - 220
+   * - valid gating, table select and register load select
+     - 100
+   * - 5% OCV on the 825 ps above
+     - 41
+   * - setup and uncertainty
+     - 60
+   * - total
+     - 926
+   * - left of the 1.0 ns cycle
+     - about 70
 
 Packet bus
 ~~~~~~~~~~

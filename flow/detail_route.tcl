@@ -21,16 +21,48 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $results/reports/route_drc.rpt -droute_time_limit $time_limit -verbose 1 {*}$route_options
 
 # CHECKS
-set antenna_count [check_antennas -report_file $results/reports/antenna.rpt]
-set check_report $results/reports/route_check.rpt
-file delete $check_report
-detailed_route -check_only -output_drc $check_report
-if {![file exists $check_report]} {
-  error "the router wrote no marker report"
+proc route_markers {check_report} {
+  file delete $check_report
+  detailed_route -check_only -output_drc $check_report
+  if {![file exists $check_report]} {
+    error "the router wrote no marker report"
+  }
+  set source [open $check_report]
+  set text [read $source]
+  close $source
+  return $text
 }
-set source [open $check_report]
-set marker_count [regexp -all -line {^violation type:} [read $source]]
-close $source
+set check_report $results/reports/route_check.rpt
+set markers [route_markers $check_report]
+
+# MARKER REPAIR
+# A few markers can stay where the router's last passes found no room. The
+# signal nets named in them lose their wires and are routed again on the
+# same guides, with the rest of the routing in place, up to twice.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 2 && [regexp -line {^violation type:} $markers] && !$allow_congestion} {incr round} {
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+    set name [string map {\\ {}} $name]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "marker repair round $round: routing again [join $nets { }]"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/reports/route_drc_repair$round.rpt -droute_time_limit $time_limit -verbose 1
+  set markers [route_markers $check_report]
+}
+set marker_count [regexp -all -line {^violation type:} $markers]
+set antenna_count [check_antennas -report_file $results/reports/antenna.rpt]
 set sink [open $results/reports/route_counts.rpt w]
 puts $sink "router_markers $marker_count"
 puts $sink "antenna_violations $antenna_count"

@@ -89,34 +89,6 @@ foreach name $placed_macros {
   lappend macro_boxes [list $name $box]
 }
 
-# PINS
-set hor_layer [dict get $pin_layers horizontal]
-set ver_layer [dict get $pin_layers vertical]
-# A pattern NAME[LOW:HIGH] stands for those bits of a bus port.
-foreach {patterns region} $pin_regions {
-  set ports {}
-  foreach pattern $patterns {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> bus low high]} {
-      for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend ports {*}[get_ports -quiet "$bus\\\[$bit\\\]"]
-      }
-    } else {
-      lappend ports {*}[get_ports -quiet $pattern]
-    }
-  }
-  if {[llength $ports] == 0} {
-    error "pin region $region matches no port: $patterns"
-  }
-  set_io_pin_constraint -pin_names $ports -region $region
-}
-place_pins -hor_layers $hor_layer -ver_layers $ver_layer -min_distance 2 -min_distance_in_tracks
-
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    error "port [$bterm getName] has no pin"
-  }
-}
-
 # TAPS
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(MACRO_ROWS_HALO_X) [lindex $macro_halo 0]
@@ -207,6 +179,21 @@ foreach corridor $corridors {
   }
 }
 
+# DIE EDGE ABOVE THE COLUMNS
+# The die reaches 0.24 um above the core, over the top macros. Global
+# routing took the few tracks there for wires that must cross a column
+# through its opening, so they are closed to signal routing.
+set die [$block getDieArea]
+foreach name $placed_macros {
+  set box [[$block findInst $name] getBBox]
+  if {[$box yMax] == [$core yMax] && [$core yMax] < [$die yMax]} {
+    foreach layer {M2 M3 M4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+    }
+  }
+}
+
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -225,6 +212,58 @@ add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
+
+# PINS
+set hor_layer [dict get $pin_layers horizontal]
+set ver_layer [dict get $pin_layers vertical]
+# A pattern NAME[LOW:HIGH] stands for those bits of a bus port.
+foreach {patterns region} $pin_regions {
+  set ports {}
+  foreach pattern $patterns {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> bus low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend ports {*}[get_ports -quiet "$bus\\\[$bit\\\]"]
+      }
+    } else {
+      lappend ports {*}[get_ports -quiet $pattern]
+    }
+  }
+  if {[llength $ports] == 0} {
+    error "pin region $region matches no port: $patterns"
+  }
+  set_io_pin_constraint -pin_names $ports -region $region
+}
+# Pins on the vertical layer keep clear of its supply straps, which run
+# to the die edge: pins placed on their tracks before the grid existed
+# shorted to them, and the pins beside them had no room for access.
+set strap_clearance 0.1
+set excluded {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $ver_layer} {
+        continue
+      }
+      foreach edge {bottom top} y [list [$wire yMin] [$wire yMax]] limit [list [[$block getDieArea] yMin] [[$block getDieArea] yMax]] {
+        if {$y == $limit} {
+          set low [expr {[$wire xMin] / double([$block getDbUnitsPerMicron]) - $strap_clearance}]
+          set high [expr {[$wire xMax] / double([$block getDbUnitsPerMicron]) + $strap_clearance}]
+          lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+        }
+      }
+    }
+  }
+}
+if {[llength $excluded] == 0} {
+  error "no $ver_layer supply strap reaches the die edge, so the pin exclusions would be empty"
+}
+place_pins -hor_layers $hor_layer -ver_layers $ver_layer -min_distance 2 -min_distance_in_tracks {*}$excluded
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin"
+  }
+}
 
 # SUPPLY CHECKS
 foreach net {VDD VSS} {

@@ -8,60 +8,6 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 
 set block [ord::get_db_block]
 
-# GUIDES
-# Groups are formed here rather than with the floorplan, because the scan
-# swap recreates every flop and a new instance belongs to no group.
-# The logic that shares a station or master macro's generate scope (its
-# compare and row registers) is kept in the channel that the macro's pins
-# face, level with the macro.
-lassign $macro_halo halo_x halo_y
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-dict for {column spec} $macro_columns {
-  if {![dict exists $spec guide]} {
-    continue
-  }
-  set guide_width [dict get $spec guide]
-  foreach inst $macros {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {[$box xMin] != [microns [dict get $spec x]]} {
-      continue
-    }
-    if {![regexp {^(.+)\.[^.]+\.[^.]+$} $name -> scope]} {
-      error "macro $name has no enclosing scope for its guide"
-    }
-    if {[dict get $spec orient] eq "R0"} {
-      set x_high [expr {[$box xMin] - [microns $halo_x]}]
-      set x_low [expr {$x_high - [microns $guide_width]}]
-    } else {
-      set x_low [expr {[$box xMax] + [microns $halo_x]}]
-      set x_high [expr {$x_low + [microns $guide_width]}]
-    }
-    set members {}
-    foreach cell [$block getInsts] {
-      if {[string first "$scope." [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
-        lappend members $cell
-      }
-    }
-    if {[llength $members] == 0} {
-      error "no logic shares the scope $scope of macro $name"
-    }
-    set region [odb::dbRegion_create $block "guide_[$inst getId]"]
-    odb::dbBox_create $region $x_low [$box yMin] $x_high [$box yMax]
-    set group [odb::dbGroup_create $region "guide_[$inst getId]"]
-    foreach cell $members {
-      $group addInst $cell
-    }
-    puts "guide for $scope: [llength $members] cells beside $name"
-  }
-}
-
-# REGIONS
-# A region's cells are its seed flops and macros' input cones, and the
-# logic that takes most of its inputs from them, or with the seed * all
-# cells that no earlier region took. The placer lets any cell into a
-# region, so the last region holds the rest of the logic away from the
-# first.
 proc sequential {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -95,6 +41,97 @@ proc signal_inputs {inst} {
   return $nets
 }
 
+# GUIDES
+# Groups are formed here rather than with the floorplan, because the scan
+# swap recreates every flop and a new instance belongs to no group.
+# The logic that shares a station or master macro's generate scope (its
+# compare and row registers) is kept in the channel that the macro's pins
+# face, level with the macro.
+lassign $macro_halo halo_x halo_y
+set guided_cells [dict create]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+dict for {column spec} $macro_columns {
+  if {![dict exists $spec guide]} {
+    continue
+  }
+  set guide_width [dict get $spec guide]
+  set guided 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] != [microns [dict get $spec x]]} {
+      continue
+    }
+    # Only a generate scope holds a macro's own registers; a table
+    # wrapper at the top level has none, and its logic is left free.
+    if {![regexp {^(.+)\.[^.]+\.[^.]+$} $name -> scope]} {
+      continue
+    }
+    incr guided
+    if {[dict get $spec orient] eq "R0"} {
+      set x_high [expr {[$box xMin] - [microns $halo_x]}]
+      set x_low [expr {$x_high - [microns $guide_width]}]
+    } else {
+      set x_low [expr {[$box xMax] + [microns $halo_x]}]
+      set x_high [expr {$x_low + [microns $guide_width]}]
+    }
+    set members {}
+    foreach cell [$block getInsts] {
+      if {[string first "$scope." [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
+        lappend members $cell
+      }
+    }
+    if {[llength $members] == 0} {
+      error "no logic shares the scope $scope of macro $name"
+    }
+    # The registers' own input cones, back to the next register, macro or
+    # port, go with them: left free, the compare gates of the end rows
+    # were drawn towards the middle of the key nets that all rows share,
+    # over 130 um from their read pins.
+    # A register's cone starts at its data pin, so that the scan enable
+    # and the chain stay out.
+    set queue $members
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue cell]
+      if {[sequential $cell]} {
+        set inputs {}
+        foreach iterm [$cell getITerms] {
+          if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+          }
+        }
+      } else {
+        set inputs [signal_inputs $cell]
+      }
+      foreach net $inputs {
+        set source [driver_inst $net]
+        if {$source eq "NULL" || [sequential $source] || [dict exists $guided_cells [$source getName]]} {
+          continue
+        }
+        dict set guided_cells [$source getName] 1
+        lappend members $source
+        lappend queue $source
+      }
+    }
+    set region [odb::dbRegion_create $block "guide_[$inst getId]"]
+    odb::dbBox_create $region $x_low [$box yMin] $x_high [$box yMax]
+    set group [odb::dbGroup_create $region "guide_[$inst getId]"]
+    foreach cell $members {
+      $group addInst $cell
+    }
+    puts "guide for $scope: [llength $members] cells beside $name"
+  }
+  if {$guided == 0} {
+    error "column $column asks for guides but holds no macro with a scope of its own"
+  }
+}
+
+# REGIONS
+# A region's cells are its seed flops and macros' input cones, and the
+# logic that takes most of its inputs from them, or with the seed * all
+# cells that no earlier region took. The placer lets any cell into a
+# region, so the last region holds the rest of the logic away from the
+# first.
 proc origins_of {inst} {
   upvar 1 origins origins
   set name [$inst getName]

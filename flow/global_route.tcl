@@ -3,17 +3,19 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners_stage cts
 read_modes 1
 set_wire_values
-set_global_routing_layer_adjustment $routing_layers $congestion_adjustment
+foreach {layer share} $congestion_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
 
 # ROUTE OPTIONS
-# A clean route must end without overflow. With ROUTE_ALLOW_CONGESTION=1
-# the router keeps its overflowed result, so the later stages can run on
-# a layout that is known not to close.
+# Overflow is global routing's estimate against the tracks left after the
+# adjustments, which hold back up to 30% of each layer for the detailed
+# router. A route with at most route_overflow_limit overflowed gcell
+# edges goes on to detailed routing, which must then end without a
+# marker. With ROUTE_ALLOW_CONGESTION=1 any overflow goes on, so the
+# later stages can run on a layout that is known not to close.
 set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"}]
-set route_options {}
-if {$allow_congestion} {
-  lappend route_options -allow_congestion
-}
+set route_options {-allow_congestion}
 set congestion $results/reports/congestion.rpt
 
 # The router's own overflow is the last figure of the Total line of its
@@ -34,13 +36,24 @@ proc route_with_overflow {} {
 
 # FIRST ROUTE
 lassign [route_with_overflow] first_overflow first_entries
+if {$first_overflow > $route_overflow_limit && !$allow_congestion} {
+  error "the first global route left an overflow of $first_overflow, over the limit of $route_overflow_limit, see $congestion"
+}
 estimate_parasitics -global_routing
 write_stage_report global_route_first
 
 # REPAIR
-repair_design
+# The extracted wires of sign-off run slower than these estimates, so slew
+# and load are repaired with a margin.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair rebuilds gates whose new wires it leaves unbuffered, and
+# hold buffers slow paths that share them, so slew and setup get a last
+# pass.
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
@@ -57,6 +70,6 @@ close $sink
 puts "overflow $overflow, congestion report entries $entries"
 
 save_stage global_route
-if {$overflow > 0 && !$allow_congestion} {
-  error "global routing left an overflow of $overflow, see $congestion"
+if {$overflow > $route_overflow_limit && !$allow_congestion} {
+  error "global routing left an overflow of $overflow, over the limit of $route_overflow_limit, see $congestion"
 }

@@ -11,7 +11,11 @@ set macro_offset_limit 60 ;# ps from the registers' mean arrival
 set hold_margin 5
 
 # ROUTING
-set congestion_adjustment 0.3
+# Global routing keeps a share of each layer's tracks for the detailed
+# router, the most on M2, where the cells' pins are reached, and the least
+# on M5, which runs over the macros.
+set congestion_adjustment {M2 0.3 M3 0.2 M4 0.15 M5 0.1}
+set route_overflow_limit 5000
 
 # Seconds after which the router stops, leaving its markers for the count.
 set route_time_limit 3600

@@ -1,7 +1,10 @@
 # FLOORPLAN
-set die_width 72.024
+# The learner takes the top's spare width, 5.76 um over its first 72 um,
+# for its compare channel: at 72 um the channel's vertical tracks
+# overflowed on about 14,000 gcell edges at global routing.
+set die_width 77.760
 set die_height 348.000
-set core_box {0.432 0.270 71.592 348.000}
+set core_box {0.432 0.270 77.328 348.000}
 set macro_halo {1.0 0.54}
 set macro_grid {0.432 0.048}
 set corridor_height 12.0
@@ -9,29 +12,31 @@ set corridor_height 12.0
 # Each column lists its macros bottom to top by master and instance name.
 # The master stacks leave four corridors of 2.88 um, level across both
 # columns, for the horizontal wires: one below the first macro and one
-# between each pair. The event macros sit at the top of the compare
-# channel between the two master columns.
+# between each pair. Each column's row select chain runs down from its
+# top row, so that the selected row leaves at the south edge, beside the
+# replica pins. The event macros sit at the top of the compare channel
+# between the two master columns.
 set macro_columns {
   master_west {
     x 8.640 orient MY
     macros {
-      {fakeram_256x128 *master* 0 3.120}
-      {fakeram_256x128 *master* 1 90.000}
-      {fakeram_256x128 *master* 2 176.880}
-      {fakeram_256x128 *master* 3 263.760}
+      {fakeram_256x128 *master* 3 3.120}
+      {fakeram_256x128 *master* 2 90.000}
+      {fakeram_256x128 *master* 1 176.880}
+      {fakeram_256x128 *master* 0 263.760}
     }
   }
   master_east {
-    x 49.248 orient R0
+    x 55.296 orient R0
     macros {
-      {fakeram_256x128 *master* 4 3.120}
-      {fakeram_256x128 *master* 5 90.000}
-      {fakeram_256x128 *master* 6 176.880}
-      {fakeram_256x128 *master* 7 263.760}
+      {fakeram_256x128 *master* 7 3.120}
+      {fakeram_256x128 *master* 6 90.000}
+      {fakeram_256x128 *master* 5 176.880}
+      {fakeram_256x128 *master* 4 263.760}
     }
   }
   event {
-    x 37.152 orient R0
+    x 39.744 orient R0
     macros {
       {fakeregfile_32x46  *queue* 0 278.640}
       {fakeregfile_32x46  *queue* 1 296.400}
@@ -41,11 +46,22 @@ set macro_columns {
 }
 
 # PINS
+# Each lane's learn events enter level with the corridor through which
+# they cross the master column, so that no pin stands far from a corridor.
+# The replica rows leave by the south edge, the west copy under the west
+# end of the channel and the corridor below the west column, the east copy
+# under the east end; spread along both side edges, the 582 event and
+# replica pins crossed the master columns in four 2.88 um corridors, and
+# global routing overflowed there on about 2,700 gcell edges.
 set pin_layers {horizontal M4 vertical M5}
 set pin_regions {
-  {rpl_west_valid rpl_west_data* lrn0_valid lrn0_data* lrn1_valid lrn1_data*} left:2-346
-  {rpl_east_valid rpl_east_data* lrn2_valid lrn2_data* lrn3_valid lrn3_data*} right:2-346
-  {clk rst_n init_done slot_sync cfg_* scan_en test_mode scan_in* scan_out*} bottom:1-60
+  {lrn0_valid lrn0_data*} left:150-200
+  {lrn1_valid lrn1_data*} left:238-288
+  {lrn2_valid lrn2_data*} right:150-200
+  {lrn3_valid lrn3_data*} right:238-288
+  {rpl_west_valid rpl_west_data*} bottom:1-30
+  {clk rst_n init_done slot_sync cfg_* scan_en test_mode scan_in* scan_out*} bottom:30-42
+  {rpl_east_valid rpl_east_data*} bottom:42-77
 }
 
 # POWER GRID
@@ -72,7 +88,7 @@ set scan_exclude {*u_*sync*stage*}
 # master columns face.
 set placement_regions {
   rest {
-    boxes {{26.360 0.270 48.248 348.000}}
+    boxes {{26.360 0.270 54.296 348.000}}
     seeds *
   }
 }
