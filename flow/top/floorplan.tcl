@@ -117,9 +117,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing $upper_spacing -pitch $upper_strap_pitch \
-  -offset $upper_strap_offset -extend_to_boundary
+  -offset $m8_strap_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing $upper_spacing -pitch $upper_strap_pitch \
-  -offset $upper_strap_offset -extend_to_boundary
+  -offset $m9_strap_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch
@@ -180,7 +180,9 @@ foreach entry $partitions {
 }
 
 # POWER FEED POINTS
-# Each bump feeds the M9 straps of its rail under its pad, at the bump's height.
+# Each bump feeds the M9 straps of its rail along the length that its pad covers, so each strap under
+# a pad gets feed points at the pad's edges and every 2 um between them. A single point at the
+# bump's height drew the bump's whole current through one spot of the thin M9.
 set sources [open $results/reports/power_sources.toml w]
 set die [$block getDieArea]
 foreach {net origin} $bump_origins {
@@ -195,7 +197,12 @@ foreach {net origin} $bump_origins {
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
         if {$x1 > $pad_left && $x0 < $pad_right && $y0 <= $y * $units && $y1 >= $y * $units} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0 / $units}] $y]
+          for {set step 0} {$step <= $bump_pad / $feed_step + 1e-9} {incr step} {
+            set feed_y [expr {$y - $bump_pad / 2 + $step * $feed_step}]
+            if {$feed_y * $units >= $y0 && $feed_y * $units <= $y1} {
+              lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0 / $units}] $feed_y]
+            }
+          }
           incr fed
         }
       }

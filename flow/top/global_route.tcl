@@ -19,7 +19,9 @@ set first_lines [slack_lines func]
 
 # REPAIR
 global_route -start_incremental
-repair_design
+# The extracted wires of sign-off run slower than these estimates on the long merge and partition nets,
+# so slew and load are repaired with a margin.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 hold_repair
 

@@ -57,7 +57,11 @@ set strap_pitch 5.4
 set strap_offset 1.2
 set upper_strap_width 1.6
 set upper_strap_pitch 10.8
-set upper_strap_offset 2.0
+# On M8, a VDD strap lies at each partition edge and the VSS straps 5.4 um inside them. At an offset of
+# 2 um the top 8.8 um of every partition had no VDD strap, and its M5 straps carried that current
+# 10 um further.
+set m8_strap_offset 10.0
+set m9_strap_offset 2.0
 set upper_cut_pitch 0.114
 
 # pdngen packs the V6 cuts of a stack 34 nm apart where the kit's rules ask for 45 nm.
@@ -67,6 +71,7 @@ set stack_cut_pitch 0.078
 # M9 straps of its rail that cross its 16 um pad, so one rail's straps must be under 16 um apart.
 set bump_pitch 50.0
 set bump_pad 16.0
+set feed_step 2.0
 set bump_origins {VDD {12.5 12.5} VSS {37.5 37.5}}
 
 # PACKET BUS
