@@ -15,5 +15,6 @@ include mk/flow.mk
 include mk/top.mk
 include mk/backend.mk
 include mk/ownchecks.mk
+include scripts/top_ir/top_ir.mk
 include mk/ci.mk
 include mk/signoff.mk

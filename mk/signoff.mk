@@ -35,4 +35,5 @@ signoff-own:
 	$(MAKE) scan-sim CHECK_STAGE=final
 	$(MAKE) check-targets CHECK_STAGE=final
 	$(MAKE) flat-timing
+	$(MAKE) top-ir
 	$(MAKE) xcheck
