@@ -15,7 +15,7 @@ ci-function:
 	@mkdir -p $(CI_OUT)
 	@for level in $(LEVELS); do \
 	  echo "function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(CI_OUT)/$$level.function > $(CI_OUT)/$$level.function.log 2>&1; \
 	  status=$$?; tail -n 12 $(CI_OUT)/$$level.function.log; \
 	  test $$status -eq 0 || exit 1; \
