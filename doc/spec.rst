@@ -163,16 +163,18 @@ about 25 fF and the upper SRAMs stand 120 um from the nearest registers.
 
    * - partition
      - target at the slow corner
-     - measured at the slow corner (first clock tree, commit ec693d3)
+     - measured at the slow corner (routed layouts, commit 1d63db2)
    * - ``rrp_lane``
      - 200 ps
-     - 311 ps (186 ps at the fast corner)
+     - 360 ps (214 ps at the fast corner)
    * - ``rrp_learner``
      - 200 ps
-     - 369 ps (222 ps at the fast corner)
+     - 256 ps (153 ps at the fast corner)
 
 The target is missed because the clock pin is on the south edge of a
-348 um tall partition, which takes ten to twelve buffer levels. The top
+348 um tall partition, which takes ten to twelve buffer levels. The lane's
+tree also reaches station row 7 and the VLAN macros behind its western
+columns. The top
 meets it by delaying its own register tree to about 520 ps at the slow
 corner and feeding each partition pin about 200 ps after its root, so that
 the partitions' registers arrive within 24 ps of the top's.
@@ -560,7 +562,7 @@ strip.
      - about 80 each
      - ``u_lane0``, ``u_lane1`` in R0
    * - S2 channel
-     - 10
+     - 5.8
      - packet bus stage 2
    * - learner
      - about 78
@@ -572,8 +574,10 @@ strip.
      - about 15
      - packet bus stage 3, result merge, queue-depth fan-out
 
-The widths sum to 435 um, and the remaining 12 um goes to plain channels
-between partitions, none wider than the specification's 12 um. The
+The widths sum to 431 um, and the remaining 16 um goes to plain channels
+between partitions: 4 um between lanes 0 and 1 and between the learner and
+lane 2, and 8 um between lanes 2 and 3, where lane 2's front edge sends its
+results and learn events. None is wider than the specification's 12 um. The
 partitions are 348 um tall and stand on the south strip, which is 10 um tall
 and holds the six ring stops and the reset unit. The ring enters at the
 south-west corner and leaves at the south-east corner, and the stops follow

@@ -119,3 +119,23 @@ route, DRC in router markers. Area is the standard-cell area.
      - 2,623
      - 4,789
      - 
+   * - 05
+     - 1d63db2
+     - ``rrp_lane``
+     - GDS, clean route
+     - +11.4
+     - 0
+     - +7.7
+     - 576
+     - 0
+     - 1,677
+   * - 05
+     - 1d63db2
+     - ``rrp_learner``
+     - GDS, clean route
+     - +69.1
+     - 0
+     - +2.5
+     - 2,724
+     - 0
+     - 2,145

@@ -72,8 +72,10 @@ report_design_area
 
 write_guides $results/global_route.guide
 save_stage global_route
-# A first pass (ROUTE_ALLOW_CONGESTION=1) goes on with overflow so that every open item is found.
+# Overflow is counted against the tracks left after the adjustments. Up to route_overflow_limit
+# edges go on to detailed routing, which must then end without a marker. A first pass
+# (ROUTE_ALLOW_CONGESTION=1) goes on with any overflow so that every open item is found.
 set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"}]
-if {$overflow > 0 && !$allow_congestion} {
-  error "global routing left $overflow gcell edges over capacity, see $congestion"
+if {$overflow > $route_overflow_limit && !$allow_congestion} {
+  error "global routing left $overflow gcell edges over capacity, over the limit of $route_overflow_limit, see $congestion"
 }

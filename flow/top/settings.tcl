@@ -3,16 +3,20 @@
 # and takes the width of its abstract, and the east column keeps what is left of the die.
 set die_width 447.0
 set south_strip_height 10.0
+# Lane 2 sends its results, learn events and queue depths out of its front
+# edge into the channel toward lane 3, whose back faces it. At 4 um that
+# channel overflowed global routing at those pins' heights, so it is 8 um
+# wide, and the stage 2 channel gives up the width.
 set columns {
   {west_column 12.0}
   {u_lane0 R0}
   {channel 4.0}
   {u_lane1 R0}
-  {stage2_channel 10.0}
+  {stage2_channel 5.8}
   {u_learner R0}
   {channel 4.0}
   {u_lane2 MY}
-  {channel 4.0}
+  {channel 8.0}
   {u_lane3 MY}
   {east_column}
 }
@@ -57,10 +61,11 @@ set strap_pitch 5.4
 set strap_offset 1.2
 set upper_strap_width 1.6
 set upper_strap_pitch 10.8
-# On M8, a VDD strap lies at each partition edge and the VSS straps 5.4 um inside them. At an offset of
-# 2 um the top 8.8 um of every partition had no VDD strap, and its M5 straps carried that current
-# 10 um further.
-set m8_strap_offset 10.0
+# On M8, a VDD strap lies near each partition edge and the VSS straps 5.4 um inside them. At an
+# offset of 2 um the top 8.8 um of every partition had no VDD strap, and its M5 straps carried that
+# current 10 um further. At 10 um the bottom strap's via stacks stood on the partitions' south edge,
+# beside the M6 wires that reach the south pins, and detailed routing left 63 markers there.
+set m8_strap_offset 10.8
 set m9_strap_offset 2.0
 set upper_cut_pitch 0.114
 
@@ -139,6 +144,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # pads close about 15% of the M6 tracks and 5% of the M7 tracks. Global routing does not count
 # them, and the detailed router then met thousands of shorts there.
 set global_route_adjustments {M6 0.2 M7 0.1}
+set route_overflow_limit 2000
 
 # Seconds after which the router stops and leaves its markers for the count.
 set route_time_limit 3600
