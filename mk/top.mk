@@ -99,17 +99,20 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rule,$(stage),$(top_script
 $(eval $(call top_stage_rule,report,flow/top/report.tcl,$(TOP_RESULTS)/reports/timing.rpt))
 
 # CLOCK TREE, ROUTING AND FINISH
-TOP_BACK_STAGES := cts global_route detail_route
+TOP_BACK_STAGES := cts global_route detail_route hold_eco
 top_corner_views := $(top_views) $(TOP_BLOCK_FAST_LIBS) $(TOP_TOOL_SETTINGS)
 
 top_script.cts := flow/top/cts.tcl
 top_script.global_route := flow/top/global_route.tcl
 top_script.detail_route := flow/top/detail_route.tcl
+top_script.hold_eco := flow/top/hold_eco.tcl
 
 top_inputs.cts := $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.global_route := $(TOP_RESULTS)/cts.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.detail_route := $(TOP_RESULTS)/global_route.odb $(call sdc_of,rrp_top) $(top_corner_views)
-top_inputs.finish := $(TOP_RESULTS)/detail_route.odb $(call sdc_of,rrp_top) $(top_corner_views)
+top_inputs.hold_eco := $(TOP_RESULTS)/detail_route.odb $(TOP_RESULTS)/global_route.guide $(call sdc_of,rrp_top) \
+  $(top_corner_views)
+top_inputs.finish := $(TOP_RESULTS)/hold_eco.odb $(call sdc_of,rrp_top) $(top_corner_views)
 
 $(foreach stage,$(TOP_BACK_STAGES),$(eval $(call top_stage_rule,$(stage),$(top_script.$(stage)),$(TOP_RESULTS)/$(stage).odb)))
 $(eval $(call top_stage_rule,finish,flow/top/finish.tcl,$(TOP_RESULTS)/final/final.def))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage_corners detail_route
+load_stage_corners hold_eco
 set_wire_values
 
 # FILL

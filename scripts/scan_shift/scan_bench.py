@@ -6,7 +6,7 @@ from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CELL_SUFFIX = "_ASAP7_75t_R"
 VT_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 BUFFER_DEPTH = 64
