@@ -1,0 +1,29 @@
+name,figure,value
+rrp_lane,bench_lane_mfps,333.3
+rrp_lane,bench_latency_max_cycles,9
+rrp_lane,cell_area_um2,1677.15
+rrp_lane,core_area_um2,27508.7
+rrp_lane,die_area_um2,27853.9
+rrp_lane,excepted_endpoints,0
+rrp_lane,exceptions,1
+rrp_lane,hold_slack_ns,0.00774
+rrp_lane,period_ns,1
+rrp_lane,power_mw,67.5126
+rrp_lane,setup_slack_ns,0.02408
+rrp_lane,synth_cells,7634
+rrp_lane,timed_endpoints,9188
+rrp_lane,wire_length_um,289361
+rrp_learner,bench_lane_mfps,333.3
+rrp_learner,bench_latency_max_cycles,9
+rrp_learner,cell_area_um2,2144.65
+rrp_learner,core_area_um2,26720.6
+rrp_learner,die_area_um2,27060.5
+rrp_learner,excepted_endpoints,0
+rrp_learner,exceptions,1
+rrp_learner,hold_slack_ns,0.00305
+rrp_learner,period_ns,1
+rrp_learner,power_mw,71.912
+rrp_learner,setup_slack_ns,0.07556
+rrp_learner,synth_cells,12395
+rrp_learner,timed_endpoints,11198
+rrp_learner,wire_length_um,327005
