@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started.
 Each case below was worked through the plan as it then stood and shown to
-fail there. The first nine rows are from the first review, and the last six
-from a second review of the learner and ring rules. The fixes are now in the
+fail there. The first nine rows are from the first review, the next six
+from a second review of the learner and ring rules, and the last five from
+a review of the partitions' new floorplans and ring read chain, made after
+the first plan failed to route (runs, records 03 to 05). The fixes are now in the
 Shaoguan-RRP interface or the Shaoguan-RRP specification.
 
 Bench cases are runs of the top-level testbench with the plusarg shown, and
@@ -180,3 +182,39 @@ A cover marked planned does not exist yet. This record claims no result.
        for an empty flit.
      - ``+test=review`` and ``+test=ring``: a second request to a busy stop,
        and responses held until an empty flit arrives.
+   * - **The lane's first floorplan does not route.** About 600 nets crossed
+       the west station column through 11.7 um of corridors, and global
+       routing overflowed on 10,000 to 16,000 gcell edges in eight variants
+       at the planned width.
+     - serious
+     - Station row 7 stands in the VLAN column, which opens 47 um through
+       both western columns; pins leave only toward channels; the ring read
+       is a chain through the rows (specification, Floorplan).
+     - Record 05: the lane routes with no router marker, and its whole
+       sign-off run passes (record 06).
+   * - **Station rows 5 and 6 face each other read pin to read pin,** against
+       the plan's statement that no two facing macros do. 256 read pins meet
+       in 36.6 um of the compare channel.
+     - moderate
+     - None in the floorplan, since both columns are full. The statement is
+       corrected, and the channel routes there.
+     - Record 05: no router marker in the compare channel.
+   * - **Some of the learner's west replica pins stand under the west master
+       column** and reach the channel only through the 2.85 um corridor below
+       it.
+     - minor
+     - None; the settings' text is corrected. About 55 to 100 nets share
+       about 125 tracks there.
+     - Record 05: the learner routes with no router marker.
+   * - **The ring read chain is a long single-cycle path** that the timing
+       budgets did not list: eight links and about 440 um of wire after the
+       SRAM read, about 115 ps to spare by estimate.
+     - minor
+     - The path is now a row of the timing budgets.
+     - Sign-off slack of the lane (record 06).
+   * - **A ring read of a station entry can wait behind replica writes** with
+       no stated outcome.
+     - minor
+     - The interface's table of meeting requests gives it: the read waits for
+       a write cycle with no row pending and returns the row as written.
+     - Not covered by a bench case yet.

@@ -174,10 +174,10 @@ about 25 fF and the upper SRAMs stand 120 um from the nearest registers.
 The target is missed because the clock pin is on the south edge of a
 348 um tall partition, which takes ten to twelve buffer levels. The lane's
 tree also reaches station row 7 and the VLAN macros behind its western
-columns. The top
-meets it by delaying its own register tree to about 520 ps at the slow
-corner and feeding each partition pin about 200 ps after its root, so that
-the partitions' registers arrive within 24 ps of the top's.
+columns. The top meets it by delaying its own register tree to about
+547 ps at the slow corner and feeding the lanes' pins about 180 ps and the
+learner's about 265 ps after its root, so that the partitions' registers
+arrive within 8 ps of the top's mean at both corners.
 
 Resets
 ------
@@ -540,8 +540,10 @@ specification's 53% starting utilization and 1.25:1 aspect ratio.
      - 84,879
 
 At 53% that asks for about 160,150 um2, which at 1.25:1 is 447 um by 358 um
-(160,026 um2). The first synthesis replaces the cell estimate, and the
-outline is fixed at RTL freeze.
+(160,026 um2). The first synthesis replaced the cell estimate. On the
+routed layouts the cells take 13,745 um2 and the macros 70,709 um2 of the
+160,156 um2 die (447.000 by 358.290 um, 1.2476:1), which is 52.7% flat. The
+outline is fixed with the RTL freeze at commit f0ebca6.
 
 Columns
 ~~~~~~~

@@ -139,3 +139,13 @@ route, DRC in router markers. Area is the standard-cell area.
      - 2,724
      - 0
      - 2,145
+   * - 06
+     - 4cb50e1
+     - ``rrp_top``
+     - GDS, clean route, hold ECO
+     - +59.8
+     - 0
+     - +10.9
+     - 1,183
+     - 0
+     - 
