@@ -75,7 +75,36 @@ Learner::
 
 The learner's mutant score stays at 24 of 30 (pending list).
 
-Top: see the section below, written when its run ended.
+Top (``signoff run signoff/rrp_top.toml -j 4 --record``, on 4cb50e1's
+layout after the hold ECO). The run had not ended when this was written: its
+rule deck was still working through the top's 324 windows (37 done after
+17 minutes at four at a time), so it gave no verdict, and drc is listed as
+not judged. The checks that had ended::
+
+    PASS  lock, design, size, structure, bench, rtl, equiv, grid,
+          parasitics, placement, slack (42 of 42), corners, coverage,
+          routing, power, macros, gatesim, clocks, exceptions, constrained,
+          sdc, lvs, mutants
+    FAIL  crossings: static/u_stop5.u_ring.out_data[42], scan_out matches
+          no crossing
+    FAIL  electrical: slew u_lane0/test_mode 0.365 ns at SS (at most 0.32),
+          rebuffer663/A 0.3216 ns; 31 ports meet logic with no buffer
+          (dsc0_valid, dsc2_valid, qd_valid, ring_in_data[48] ...)
+    OPEN  ir: drop/VDD 2.39 %, 16.7 mV at u_lane2 (304.32, 184.032);
+          drop/VSS 6.57 %, 46 mV at u_lane1 (135.672, 184.032)
+
+- The crossing entry named the last flop of an earlier chain 24 stitch as a
+  crossing into ``scan_out``. Chain 24 is now timed on ``ring_clk``, so there
+  is no such crossing: the entry is removed, and a run of the crossings
+  check alone then passes every item.
+- The top's flow buffers no port yet, and repair leaves ``test_mode``
+  alone because case analysis holds it. Both need a top repair step like the
+  partitions' port buffers, and a buffer on the held enables.
+- The IR figures sit at the partitions' centres: the command adds each
+  partition's power from its own run at one node there. The project's own
+  check (``make top-ir``), with each partition's current along its M5
+  straps and the same bumps, gives 12.0 mV (1.72%) on VDD and 9.5 mV
+  (1.36%) on VSS against the 2.0% budget.
 
 Own checks on the final layouts
 -------------------------------
@@ -92,5 +121,7 @@ Own checks on the final layouts
   script reports 225 drivers without parasitics, which it does not fail
   on; they were not looked into, and that timing rests on no wire load.
 - Four-state run: no control output is unknown after reset.
+- Top IR with spread partition current: PASS, as above.
 
-Not run: the release check and the late functional ECO.
+Not run: the release check, the late functional ECO, and a whole top run
+with its rule deck to the end.
