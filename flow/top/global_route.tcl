@@ -21,7 +21,10 @@ set first_lines [slack_lines func]
 global_route -start_incremental
 # The extracted wires of sign-off run slower than these estimates on the long merge and partition nets,
 # so slew and load are repaired with a margin.
+# scan_en and test_mode are freed from case analysis for this repair, as at placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25 -cap_margin 20
+read_constraints $::env(FLOW_SDC)
 repair_timing -setup -skip_pin_swap
 hold_repair
 
