@@ -217,4 +217,6 @@ A cover marked planned does not exist yet. This record claims no result.
      - minor
      - The interface's table of meeting requests gives it: the read waits for
        a write cycle with no row pending and returns the row as written.
-     - Not covered by a bench case yet.
+     - ``+test=review``: ring reads of one station row in lanes 1 and 2
+       while lane 0 learns a new station in every slot. The reads wait for
+       the end of the stream and return a way learned after they were sent.

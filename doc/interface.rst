@@ -618,7 +618,9 @@ register for each lane:
 
 A round-robin arbiter moves at most one new or move a cycle into the 32-entry
 queue. Refreshes never enter the queue. The order in which refreshes of several lanes are served
-is free, and a lane's refreshes may wait behind those of others.
+is free, and a lane's refreshes may wait behind those of others. The learner takes one refresh in
+every slot while any waits, and a lane whose holding register keeps a refresh has one taken within
+four slots.
 
 The learner carries out one operation a slot: an event from the queue, or a
 maintenance step (a ring table access, then a flush step, then an aging

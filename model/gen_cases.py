@@ -12,7 +12,7 @@ from rrp_model import (
     LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
     LEARNER_FLUSH, LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
     LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED, CMD_ADD_STATIC, CMD_READ_MASTER, TOP_ID, TOP_STATUS, TOP_CNT_RES0, TOP_CNT_RES1,
-    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW, Entry)
+    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW, LEARN_REFRESH, Entry)
 
 GENERATOR = "model/gen_cases.py"
 BROADCAST = 0xFFFF_FFFF_FFFF
@@ -502,6 +502,11 @@ def test_static_aging(script):
     script.note(2)
     aging = [(station(0x700 + k), 20 + k) for k in range(6)]
     learn(script, aging, lanes=[0, 1, 2, 3])
+    # a station for each of three lanes, each alone in its age row
+    master = script.model.learner.master
+    quiet_rows = [row for row in range(SETS // 2) if not any(master[2 * row]) and not any(master[2 * row + 1])]
+    busy = [(mac_in_set(2 * quiet_rows[3 * k], FID_A, 0x7300 + k), 36 + k) for k in range(3)]
+    learn(script, busy, lanes=[0, 1, 2])
     kept_static = station(0x7A0)
     script.static(FID_A, kept_static, 21)
     script.settle()
@@ -522,6 +527,17 @@ def test_static_aging(script):
     for mac, _ in aging[:2]:
         script.read_age(set_hash(FID_A, mac), script.model.learner.find(FID_A, mac))
     script.rsync()
+    # three lanes refresh their own stations in every slot; each lane has a refresh taken within four
+    # slots, so all three codes are valid and hit while the frames still arrive
+    with script.concurrent():
+        for lane, (mac, port) in enumerate(busy):
+            script.stream(lane, 400, BROADCAST, mac, VID_A, 0, port)
+        script.wait(240)
+        for mac, port in busy:
+            script.model.learner.refresh(LearnEvent(LEARN_REFRESH, FID_A, mac, port))
+            script.read_age(set_hash(FID_A, mac), script.model.learner.find(FID_A, mac))
+    script.rsync()
+    script.drain()
     # refresh of a valid entry between sweeps
     refreshed = aging[0]
     script.dsc(0, station(0x6FF), refreshed[0], VID_A, 0, refreshed[1])
@@ -1415,6 +1431,15 @@ def test_protocol(script):
 
 # REVIEW CASES
 
+# Review case 7: the stream of new stations, the frames that learn the two ways of the read row, and
+# the frame after which the reads are sent. The sequencer runs up to 32 frames ahead of the transfers,
+# so the reads reach the lanes some 60 slots before the second way's frame is taken.
+REVIEW_STREAM = 240
+REVIEW_FIRST = 4
+REVIEW_SECOND = 150
+REVIEW_READ = 100
+
+
 def test_review(script):
     standard_config(script)
     home = [(station(0x100), 5), (station(0x101), 9)]
@@ -1515,6 +1540,43 @@ def test_review(script):
         script.rd(stop, 1, nowait=True)
     script.fill(80)
     script.rsync()
+
+    # 7: ring reads of a station row in two lanes while lane 0 learns a new station in every slot. A
+    # replica row waits in every write cycle, so the first reads wait until the stream ends and return
+    # the way that was learned only after they were sent
+    script.note(7)
+    master = script.model.learner.master
+    quiet_set = next(index for index in range(SETS) if not any(master[index]))
+    first = mac_in_set(quiet_set, FID_A, 0x1E00)
+    second = mac_in_set(quiet_set, FID_A, 0x1E01)
+    stream = []
+    number = 0
+    while len(stream) < REVIEW_STREAM:
+        mac = station(0x1F00 + number, salt=0x1F)
+        number += 1
+        if set_hash(FID_A, mac) != quiet_set:
+            stream.append(mac)
+    stream[REVIEW_FIRST] = first
+    stream[REVIEW_SECOND] = second
+    row = [Entry(first, FID_A, 36).word(), Entry(second, FID_A, 37).word()]
+    with script.concurrent():
+        for slot, mac in enumerate(stream):
+            script.dsc(0, BROADCAST, mac, VID_A, 0, {first: 36, second: 37}.get(mac, 38), strict=False)
+            if slot == REVIEW_READ:
+                with script.parallel():
+                    for lane in (1, 2):
+                        for way, word in reversed(list(enumerate(row))):
+                            script.wr(lane, TBL_INDEX, (quiet_set << 4) | way, nowait=True)
+                            script.ring_raw(lane, True, TBL_CMD, TABLE_STATION, nowait=True)
+                            script.ring_raw(lane, False, TBL_DATA_LO, expect=word & MASK32, mask=MASK32,
+                                            nowait=True)
+                            script.ring_raw(lane, False, TBL_DATA_HI, expect=word >> 32, mask=MASK32,
+                                            nowait=True)
+                            script.model.lanes[lane].data_lo = word & MASK32
+                            script.model.lanes[lane].data_hi = word >> 32
+    script.settle()
+    assert [script.model.learner.entry_word(quiet_set, way) for way in (0, 1)] == row
+    script.check_tables(quiet_set, [0, 1])
 
     check_lane_counters(script)
     check_learner_counters(script)
