@@ -172,7 +172,7 @@ $(FLAT_RESULTS)/$(1)_$(2).rpt: scripts/flat_timing.tcl $(call sdc_of,rrp_top) \
 	FLAT_SDC=$(call sdc_of,rrp_top) FLAT_TOP_NETLIST=$(call flat_netlist,rrp_top) FLAT_TOP_SPEF=$(call flat_spef,rrp_top,$(2)) \
 	FLAT_PARTITIONS='$(foreach item,$(FLAT_INSTANCES),$(item):$(call flat_netlist,$(lastword $(subst :, ,$(item)))):$(call flat_spef,$(lastword $(subst :, ,$(item))),$(2)))' \
 	$(PNR) -exit scripts/flat_timing.tcl > $(FLAT_RESULTS)/$(1)_$(2).log 2>&1 \
-	|| { tail -n 20 $(FLAT_RESULTS)/$(1)_$(2).log; echo "flat timing $(1) $(2) failed, see $(FLAT_RESULTS)/$(1)_$(2).log"; exit 1; }
+	|| { rm -f $$@; tail -n 20 $(FLAT_RESULTS)/$(1)_$(2).log; echo "flat timing $(1) $(2) failed, see $(FLAT_RESULTS)/$(1)_$(2).log"; exit 1; }
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))

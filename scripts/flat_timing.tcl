@@ -30,6 +30,15 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
       puts "$report holds $found of its 2 slack lines"
       incr failed
     }
+    if {![regexp -line {^drivers without parasitics (\d+), with loads (\d+), partly without (\d+)$} $text line total loaded partial]} {
+      puts "$report has no line on parasitic annotation"
+      incr failed
+    } elseif {$loaded > 0 || $partial > 0} {
+      puts $line
+      incr failed
+    } else {
+      puts $line
+    }
   }
   puts "flat timing: $passed passed, $failed failed"
   exit [expr {$failed > 0}]
@@ -116,8 +125,45 @@ if {[llength $memories] > 0} {
 }
 
 # REPORT
-with_output_to_variable annotation {report_parasitic_annotation}
+# A driver without parasitics is allowed only where its net has no load (an unused output of an
+# adder cell, a port buffer or a register file), since only then are no delays estimated.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "unreadable parasitic annotation report:\n$annotation"
+}
+set listed 0
+set loaded_drivers {}
+set in_list 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ unannotated drivers} $name]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found \d+ partially unannotated drivers} $name]} {
+    set in_list 0
+    continue
+  }
+  if {!$in_list || $name eq ""} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded_drivers $name
+  }
+}
+if {$listed != $unannotated} {
+  error "the annotation report counts $unannotated unannotated drivers and lists $listed"
+}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "unreadable parasitic annotation report:\n$annotation"
 }
 set setup_wns [worst_slack -max]
@@ -127,7 +173,7 @@ set hold_tns [total_negative_slack -min]
 set sink [open $report.new w]
 puts $sink [format "%s %s setup wns %.2f tns %.2f" $mode $corner $setup_wns $setup_tns]
 puts $sink [format "%s %s hold wns %.2f tns %.2f" $mode $corner $hold_wns $hold_tns]
-puts $sink "drivers without parasitics $unannotated"
+puts $sink "drivers without parasitics $unannotated, with loads [llength $loaded_drivers], partly without $partial"
 close $sink
 report_checks -path_delay max -group_path_count 10 -format end >> $report.new
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -digits 1 >> $report.new
@@ -138,4 +184,10 @@ puts [exec head -n 3 $report]
 
 if {$setup_wns < 0 || $hold_wns < 0} {
   error "flat timing misses in $mode at $corner, see $report"
+}
+
+# Timing that estimates the wires of loaded nets is not flat timing with extracted parasitics.
+if {[llength $loaded_drivers] > 0 || $partial > 0} {
+  error "[llength $loaded_drivers] loaded drivers and $partial partly annotated drivers lack parasitics:\
+    [lrange $loaded_drivers 0 9]"
 }
