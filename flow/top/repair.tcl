@@ -14,10 +14,11 @@ set scan_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $scan_controls
 
 # PORT BUFFERS
-# Each switching port meets one cell of its own first, a buffer, an inverter, a register or a
-# partition's pin (behind which the partition has its own port buffer), so that the logic behind
-# a port sees that cell's drive and load and not the wire to the die's edge. Synthesis already
-# gives most ports such a cell, and those keep it alone; the clock ports keep their trees.
+# Each switching port meets one cell of its own first, a buffer, an inverter or a register, so
+# that the logic behind a port sees that cell's drive and load and not the wire to the die's edge.
+# Synthesis already gives most ports such a cell, and those keep it alone. A port that goes
+# straight to a partition's pin (the scan chains through the partitions) gets a buffer too. The
+# clock ports keep their trees.
 set block [ord::get_db_block]
 set port_buffer [get_lib_cells BUFx4_ASAP7_75t_R]
 set clock_ports {}
@@ -36,7 +37,7 @@ proc port_has_own_cell {bterm} {
   if {[$iterm getIoType] ne [$bterm getIoType]} {
     return 0
   }
-  return [expr {[$master isBlock] || [regexp {^(BUF|INV|DFF|SDF)} [$master getName]]}]
+  return [regexp {^(BUF|INV|DFF|SDF)} [$master getName]]
 }
 set isolated_nets {}
 foreach bterm [$block getBTerms] {

@@ -106,11 +106,27 @@ proc slack_lines {mode} {
 # HOLD REPAIR
 # Hold repair may also use the kit's delay cells, whose fractional sizes the general rule bars.
 # One of them replaces about four small buffers on a scan hop.
+#
+# In shift mode a scan flop captures its scan input alone, and that mode's setup checks run at the
+# shift period, so a hold buffer that shift mode put on a data input would be free to spend the
+# functional setup slack. There only the scan inputs are repaired; the data inputs get their hold
+# repair in func mode, against func setup. The exception lives in the flow alone.
 proc hold_repair {} {
   global hold_cells hold_margin
+  set scan_flops {}
+  if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift"} {
+    set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+    if {[llength $scan_flops] == 0} {
+      error "no scan flops found"
+    }
+    set_disable_timing -from CLK -to D $scan_flops
+  }
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_cells
+  if {[llength $scan_flops] > 0} {
+    unset_disable_timing -from CLK -to D $scan_flops
+  }
 }
 
 # CELL COUNTS
