@@ -652,8 +652,9 @@ buckets start full after a core reset and each gains one token every
 Every change of a master row is followed by a replica write of the whole row
 to all four lanes. A change of age codes alone (a refresh, an event on the
 entry's own port, a sweep clearing hit bits) writes no master row and sends
-no replica write. Once no event or maintenance step is running and no
-replica write is in flight (at most four cycles after the last master
+no replica write. A sweep or flush step sends a replica write only for a row
+in which it clears an entry. Once no event or maintenance step is running and
+no replica write is in flight (at most four cycles after the last master
 write), every replica equals the master table.
 
 Age codes are 0 invalid, 1 valid, 2 valid and hit, 3 static. A refresh is a

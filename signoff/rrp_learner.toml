@@ -49,3 +49,9 @@ reason = "scan flops are swapped in and stitched after the first global placemen
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+
+# the learner alone, watched at its own ports
+[[extra_bench]]
+top = "rrp_learner_tb"
+files = ["tb/rrp_learner_tb.sv"]
+plusargs = ["+test=registers", "+test=learn", "+test=static_full", "+test=aging", "+test=flush"]
