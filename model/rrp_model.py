@@ -233,9 +233,10 @@ class Learner:
             way = self.victim(index)
         if way is None:
             self.counters[LEARNER_CNT_SET_FULL] += 1
-            return
+            return False
         self.master[index][way] = Entry(mac, fid, port, static=True)
         self.age[index][way] = AGE_STATIC
+        return True
 
     def delete_static(self, fid, mac):
         way = self.find(fid, mac)
@@ -477,7 +478,8 @@ class Model:
             elif command == CMD_READ_AGE:
                 learner.data_lo = learner.age[learner.index >> 4][learner.index & 0xF]
             elif command == CMD_ADD_STATIC:
-                learner.add_static(fid, mac, port)
+                if not learner.add_static(fid, mac, port):
+                    return STATUS_ERROR, 0, MASK32
             else:
                 learner.delete_static(fid, mac)
             return STATUS_DONE, 0, MASK32

@@ -80,6 +80,8 @@ class Learning(unittest.TestCase):
         counters = model.learner.counters
         self.assertEqual((counters[LEARNER_CNT_SET_FULL], counters[LEARNER_CNT_STATIC_BLOCKED]), (1, 1))
         self.assertEqual(model.learner.age[0x42], [AGE_STATIC] * WAYS)
+        self.assertFalse(model.learner.add_static(1, mac_in_set(0x42, 1, 51), 1))
+        self.assertEqual(counters[LEARNER_CNT_SET_FULL], 2)
 
     def test_move_tokens(self):
         model = configured()

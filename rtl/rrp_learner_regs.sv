@@ -244,7 +244,8 @@ module rrp_learner_regs
         cfg_rsp_error <= error_now;
         cfg_rsp_rdata <= (read_access && mapped) ? read_value : '0;
       end else if (table_done) begin
-        cfg_rsp_error <= 1'b0;
+        // A static add that finds every way static ends with the set-full count in its own cycle.
+        cfg_rsp_error <= count_set_full;
         cfg_rsp_rdata <= '0;
       end
     end
