@@ -122,12 +122,12 @@ add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing $upper_spa
   -offset $m9_strap_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # The partitions' supply pins are their M5 straps, which the M8 straps reach through via stacks.
 define_pdn_grid -name partitions -macro -cells {rrp_lane rrp_learner} -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 pdngen
 
 # SUPPLY CHECKS

@@ -71,6 +71,9 @@ set upper_cut_pitch 0.114
 
 # pdngen packs the V6 cuts of a stack 34 nm apart where the kit's rules ask for 45 nm.
 set stack_cut_pitch 0.078
+# The stack's M6 pads run across the M8 strap, and M6 allows at most 640 nm in that direction, so a
+# stack takes at most eight rows of cuts (about 0.6 um) of the strap's twenty.
+set stack_max_rows 8
 
 # Bumps of each rail stand on a 50 um grid, the two rails 25 um apart in x and y. A bump feeds the
 # M9 straps of its rail that cross its 16 um pad, so one rail's straps must be under 16 um apart.
