@@ -15,15 +15,15 @@ rrp_lane,timed_endpoints,9188
 rrp_lane,wire_length_um,289361
 rrp_learner,bench_lane_mfps,333.3
 rrp_learner,bench_latency_max_cycles,9
-rrp_learner,cell_area_um2,2144.65
+rrp_learner,cell_area_um2,2120.17
 rrp_learner,core_area_um2,26720.6
 rrp_learner,die_area_um2,27060.5
 rrp_learner,excepted_endpoints,0
 rrp_learner,exceptions,1
-rrp_learner,hold_slack_ns,0.00305
+rrp_learner,hold_slack_ns,0.009323
 rrp_learner,period_ns,1
-rrp_learner,power_mw,71.912
-rrp_learner,setup_slack_ns,0.07556
-rrp_learner,synth_cells,12395
+rrp_learner,power_mw,72.065
+rrp_learner,setup_slack_ns,0.053514
+rrp_learner,synth_cells,12382
 rrp_learner,timed_endpoints,11198
-rrp_learner,wire_length_um,327005
+rrp_learner,wire_length_um,327849
