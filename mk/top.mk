@@ -156,9 +156,14 @@ FLAT_RESULTS := $(TOP_RESULTS)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSTANCES := u_lane0:rrp_lane u_lane1:rrp_lane u_lane2:rrp_lane u_lane3:rrp_lane u_learner:rrp_learner
-signoff_out = $(BUILD)/signoff/$(1)/OUT
-flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(wildcard $(call signoff_out,$(1))/layout/final.v),$(BUILD)/$(1)/final/final.v)
-flat_spef = $(or $(FLAT_SPEF_$(1)),$(wildcard $(call signoff_out,$(1))/parasitics/$(2).spef),$(BUILD)/$(1)/final/final.spef)
+# A level takes sign-off's netlist and parasitics together, or the flow's together, so that the
+# names in the two agree.
+signoff_out = $(BUILD)/signoff/$(1)
+signoff_corner.slow := SS
+signoff_corner.fast := FF
+signoff_parasitics = $(wildcard $(call signoff_out,$(1))/parasitics/$(signoff_corner.$(2)).spef)
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(if $(call signoff_parasitics,$(1),slow),$(call signoff_out,$(1))/layout/final.v),$(BUILD)/$(1)/final/final.v)
+flat_spef = $(or $(FLAT_SPEF_$(1)),$(if $(call signoff_parasitics,$(1),slow),$(call signoff_parasitics,$(1),$(2))),$(BUILD)/$(1)/final/final.spef)
 flat_levels := rrp_top $(PARTITIONS)
 
 # $(1) mode, $(2) corner
