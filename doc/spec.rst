@@ -163,21 +163,21 @@ about 25 fF and the upper SRAMs stand 120 um from the nearest registers.
 
    * - partition
      - target at the slow corner
-     - measured at the slow corner (routed layouts, commit 1d63db2)
+     - measured at the slow corner (routed layouts)
    * - ``rrp_lane``
      - 200 ps
-     - 360 ps (214 ps at the fast corner)
+     - 362 ps (216 ps at the fast corner), commit 1d63db2
    * - ``rrp_learner``
      - 200 ps
-     - 256 ps (153 ps at the fast corner)
+     - 308 ps (191 ps at the fast corner), commit a682652
 
 The target is missed because the clock pin is on the south edge of a
 348 um tall partition, which takes ten to twelve buffer levels. The lane's
 tree also reaches station row 7 and the VLAN macros behind its western
-columns. The top meets it by delaying its own register tree to about
-547 ps at the slow corner and feeding the lanes' pins about 180 ps and the
-learner's about 265 ps after its root, so that the partitions' registers
-arrive within 8 ps of the top's mean at both corners.
+columns. The top meets it by delaying its own register tree to a mean of
+527 ps at the slow corner and feeding the lanes' pins about 170 ps and the
+learner's about 229 ps after its root, so that the partitions' registers
+arrive within 12 ps of the top's mean at both corners (commit cd6285c).
 
 Resets
 ------
@@ -492,7 +492,16 @@ their test enable.
 buffered nets from the south pins, with no register on the way, because a scan
 flop there would load its scan input in shift mode. They are held by case
 analysis in ``func`` and timed in ``shift``. ``scan_en`` gets a buffer tree at
-each level.
+each level, and ``test_mode`` one at the top. Repair leaves a net alone while
+case analysis holds it, so both are freed for the repair of nets and held
+again for timing repair.
+
+Every switching port meets one cell of its own first: a buffer, an
+inverter or a register. At the top the scan chain ends that run straight to
+a partition's pin get a buffer too. Hold is repaired in both modes, but in
+``shift`` only at the scan inputs, because that mode's setup is timed at the
+shift period and a hold buffer there could spend the functional setup
+slack of a data input.
 
 Floorplan
 ---------
@@ -897,7 +906,9 @@ activity of the workload run.
 The specification's 3% static drop on each rail is split between the levels,
 because their drops add. The top's grid gets 2.0% and each partition gets
 1.0% inside itself. The top's grid runs on M8 and M9 and drops to the
-partitions' M5 straps through via stacks.
+partitions' M5 straps through via stacks. A stack takes at most eight rows of
+cuts of the 1.6 um M8 strap, because its M6 pads run across the strap and M6
+allows at most 640 nm in that direction.
 
 The top is fed at bump sites on M9. We assume that each rail has a bump
 every 50 um in x and y, with the two rails' bump grids offset by 25 um in
