@@ -27,3 +27,18 @@ rrp_learner,setup_slack_ns,0.053514
 rrp_learner,synth_cells,12382
 rrp_learner,timed_endpoints,11198
 rrp_learner,wire_length_um,327849
+rrp_top,bench_lane_mfps,333.3
+rrp_top,bench_latency_max_cycles,9
+rrp_top,cell_area_um2,4953.38
+rrp_top,core_area_um2,159711
+rrp_top,die_area_um2,160156
+rrp_top,excepted_endpoints,1962
+rrp_top,exceptions,9
+rrp_top,hold_slack_ns,0.012069
+rrp_top,max_delays_ns,1
+rrp_top,period_ns,1
+rrp_top,power_mw,376.883
+rrp_top,setup_slack_ns,0.071593
+rrp_top,synth_cells,14534
+rrp_top,timed_endpoints,31294
+rrp_top,wire_length_um,1.33697e+06
