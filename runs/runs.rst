@@ -149,3 +149,23 @@ route, DRC in router markers. Area is the standard-cell area.
      - 1,183
      - 0
      - 
+   * - 07
+     - a682652
+     - ``rrp_learner``
+     - GDS, clean route, whole sign-off run (PASS)
+     - +53.5 (sign-off)
+     - 0
+     - +9.3
+     - 1,191
+     - 0
+     - 2,120
+   * - 07
+     - cd6285c
+     - ``rrp_top``
+     - GDS, clean route, hold ECO
+     - +67.8
+     - 0
+     - +13.0
+     - 29
+     - 0
+     - 
