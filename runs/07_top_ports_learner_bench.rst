@@ -118,8 +118,12 @@ after the learner's passing run::
     clock latency 512 ps, skew 24 ps, port skew 15 ps
 
 - The lane's bench is the top-level bench over the whole RTL, so the
-  learner fix reaches the lane's run too. The lane's whole run is repeated
-  on its unchanged layout, and then the top's.
+  learner fix reaches the lane's run too. The lane's whole run was repeated
+  on its unchanged layout (SIGNOFF PASS, 27 passed, the same figures as
+  record 06), and then the top's::
+
+      SIGNOFF OPEN rrp_top (not signed off): 28 passed; open: ir
+      PASS  levels, drc, lvs, slack and the rest, with the figures above
 - The IR figures still sit at the partitions' centres, where the command
   draws each partition's power at one node, and rose with the smaller
   supply stacks. The project's own check (``make top-ir``) on the same
