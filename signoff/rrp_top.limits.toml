@@ -71,3 +71,8 @@ min = 333.0
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+min = 160150
+max = 160160
