@@ -14,7 +14,9 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/top.mk
 include mk/backend.mk
+include mk/handoff.mk
 include mk/ownchecks.mk
 include scripts/top_ir/top_ir.mk
 include mk/ci.mk
+include mk/eco.mk
 include mk/signoff.mk
