@@ -157,3 +157,70 @@ ECO_LANE_VIEWS := $(ECO_LANE)/abstract/rrp_lane.lef $(foreach corner,$(ABSTRACT_
 
 .PHONY: eco-lane
 eco-lane: $(ECO_LANE)/final/final.gds $(ECO_LANE)/final/final.png $(ECO_LANE_VIEWS)
+
+# EQUIVALENCE
+# The routed ECO netlist against the patched RTL, with scan held off.
+$(ECO_LANE)/eq.sha256: FORCE $(ECO_LANE)/final/final.v $(ECO_DIR)/rrp_lane/synth/synth.v
+	@{ sha256sum $(ECO_LANE)/final/final.v $(eco_lane_sources) $(EQ_JOB) | sed 's/ .*//'; echo '$(EQ_BUDGET)'; } \
+	  | sha256sum > $@.new
+	@$(call update_stamp,$@)
+
+$(ECO_LANE)/eq.pass: $(ECO_LANE)/eq.sha256
+	@rm -f $@
+	$(call eq_run,rrp_lane,$(ECO_LANE)/eq,$(ECO_LANE)/final/final.v,$(eco_lane_sources),,$(ECO_DIR)/rrp_lane/synth/stages,clk)
+	@cp $< $@
+
+.PHONY: eco-eq
+eco-eq: $(ECO_LANE)/eq.pass
+
+# TOP ECO
+# The top takes the changed lane's views for all four copies.
+ECO_TOP := $(BUILD)/rrp_top_eco
+ECO_TOP_BLOCK_LEFS := $(ECO_LANE)/abstract/rrp_lane.lef $(call abstract_lef,rrp_learner)
+ECO_TOP_BLOCK_LIBS := $(ECO_LANE)/abstract/rrp_lane_slow.lib $(call abstract_lib,rrp_learner,slow)
+eco_top_inputs := flow/top/eco.tcl $(top_common) $(TOP_RESULTS)/final/final.odb $(call sdc_of,rrp_top) \
+  $(ECO_LANE_VIEWS) $(call abstract_lef,rrp_learner) $(foreach corner,slow fast,$(call abstract_lib,rrp_learner,$(corner))) \
+  $(TOP_TOOL_SETTINGS)
+
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/eco.sha,$(eco_top_inputs)))
+
+$(ECO_TOP)/final/final.def: $(ECO_TOP)/stamps/eco.sha
+	@mkdir -p $(ECO_TOP)/logs
+	@echo "rrp_top_eco: eco"
+	@FLOW_LEVEL=top FLOW_RESULTS=$(ECO_TOP) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_NETLIST=$(call netlist_of,rrp_top) FLOW_SDC=$(call sdc_of,rrp_top) \
+	FLOW_BLOCK_LEFS='$(ECO_TOP_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$(ECO_TOP_BLOCK_LIBS)' FLOW_TOOL_SETTINGS=$(TOP_TOOL_SETTINGS) \
+	ECO_START=$(TOP_RESULTS) $(PNR) -exit flow/top/eco.tcl > $(ECO_TOP)/logs/eco.log 2>&1 \
+	|| { rm -f $@; tail -n 20 $(ECO_TOP)/logs/eco.log; echo "rrp_top_eco: eco failed, see $(ECO_TOP)/logs/eco.log"; exit 1; }
+$(ECO_TOP)/final/final.odb $(ECO_TOP)/final/final.v $(ECO_TOP)/final/final.spef: $(ECO_TOP)/final/final.def ;
+
+ECO_TOP_CELL_LEFS := $(filter-out $(TOP_BLOCK_LEFS),$(TOP_CELL_LEFS)) $(ECO_TOP_BLOCK_LEFS)
+ECO_TOP_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  $(ECO_LANE)/final/final.gds $(BUILD)/rrp_learner/final/final.gds
+
+$(eval $(call content_stamp,$(ECO_TOP)/stamps/gds.sha,flow/gds_merge.py $(ECO_TOP)/final/final.def $(ECO_TOP_CELL_GDS) $(ECO_TOP_BLOCK_LEFS)))
+
+$(ECO_TOP)/final/final.gds: $(ECO_TOP)/stamps/gds.sha
+	@echo "rrp_top_eco: gds"
+	@$(TOP_GDS_PYTHON) flow/gds_merge.py --def $(ECO_TOP)/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(ECO_TOP_CELL_LEFS)) $(addprefix --gds ,$(ECO_TOP_CELL_GDS)) --allow-empty '$(EMPTY_CELLS)' \
+	  --out $(ECO_TOP)/final/partial.gds \
+	  > $(ECO_TOP)/logs/gds.log 2>&1 || { rm -f $(ECO_TOP)/final/partial.gds; tail -n 20 $(ECO_TOP)/logs/gds.log; echo "rrp_top_eco: gds failed"; exit 1; }
+	@mv $(ECO_TOP)/final/partial.gds $@
+	@tail -n 1 $(ECO_TOP)/logs/gds.log
+
+.PHONY: eco-top eco
+eco-top: $(ECO_TOP)/final/final.gds
+eco: eco-lane eco-top eco-eq
+
+# FLAT TIMING OF THE ECO
+# The same timing run over the ECO's sign-off netlists and parasitics,
+# which must all exist: the flat rule would otherwise take the frozen
+# layouts' own.
+.PHONY: eco-flat-timing
+eco-flat-timing:
+	@for level in rrp_lane_eco rrp_learner_eco rrp_top_eco; do for corner in SS FF; do \
+	  test -s $(BUILD)/signoff/$$level/parasitics/$$corner.spef || { echo "eco-flat-timing: no sign-off parasitics of $$level at $$corner"; exit 1; }; \
+	done; done
+	$(MAKE) --no-print-directory flat-timing FLAT_RESULTS=$(ECO_TOP)/flat SIGNOFF_NAME_rrp_lane=rrp_lane_eco \
+	  SIGNOFF_NAME_rrp_learner=rrp_learner_eco SIGNOFF_NAME_rrp_top=rrp_top_eco

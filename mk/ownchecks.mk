@@ -70,3 +70,24 @@ check-targets:
 	  --top rrp_top --platform $(PLATFORM_DIR) --constraints constraints > $(OWNCHECKS_DIR)/targets.rpt; \
 	status=$$?; cat $(OWNCHECKS_DIR)/targets.rpt; \
 	[ $$status -eq 0 ] || { echo "check-targets: failed with exit $$status"; exit 1; }
+
+# CLOCK ROUTES
+# Each clock net's routed length in the final layout against its Steiner
+# estimate after the clock tree; a net over 1.5 times and 30 um above it
+# fails.
+clock_detour_lefs = $(CELL_LEFS) $(if $(filter rrp_top,$(1)),$(SCAN_BLOCK_LEFS))
+clock_detour_dir = $(BUILD)/$(if $(filter rrp_top,$(1)),rrp_top,$(1))
+
+.PHONY: clock-detours clock-detours-test
+clock-detours:
+	@mkdir -p $(OWNCHECKS_DIR)
+	@for level in $(CHECK_LEVELS); do \
+	  case $$level in rrp_top) lefs='$(call clock_detour_lefs,rrp_top)';; *) lefs='$(CELL_LEFS)';; esac; \
+	  $(PYTHON) scripts/clock_detours/clock_detours.py --cts $(BUILD)/$$level/cts.def --final $(BUILD)/$$level/final/final.def \
+	    $$(for lef in $$lefs; do echo --lef $$lef; done) --fail-on-detour > $(OWNCHECKS_DIR)/clock_detours_$$level.rpt 2>&1; \
+	  status=$$?; tail -n 3 $(OWNCHECKS_DIR)/clock_detours_$$level.rpt; \
+	  [ $$status -eq 0 ] || { echo "clock-detours: $$level failed with exit $$status"; exit 1; }; \
+	done
+
+clock-detours-test:
+	@$(PYTHON) scripts/clock_detours/test_clock_detours.py

@@ -152,13 +152,13 @@ $(TOP_RESULTS)/final/final.png: $(TOP_RESULTS)/stamps/final_picture.sha
 # Every level's final netlist and parasitics in one timing run for each mode and corner. Sign-off's
 # own netlists and parasitics are taken where they exist, else the flow's, unless FLAT_NETLIST_<level>
 # or FLAT_SPEF_<level> names others.
-FLAT_RESULTS := $(TOP_RESULTS)/flat
+FLAT_RESULTS ?= $(TOP_RESULTS)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSTANCES := u_lane0:rrp_lane u_lane1:rrp_lane u_lane2:rrp_lane u_lane3:rrp_lane u_learner:rrp_learner
 # A level takes sign-off's netlist and parasitics together, or the flow's together, so that the
 # names in the two agree.
-signoff_out = $(BUILD)/signoff/$(1)
+signoff_out = $(BUILD)/signoff/$(or $(SIGNOFF_NAME_$(1)),$(1))
 signoff_corner.slow := SS
 signoff_corner.fast := FF
 signoff_parasitics = $(wildcard $(call signoff_out,$(1))/parasitics/$(signoff_corner.$(2)).spef)
