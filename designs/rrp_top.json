@@ -64,6 +64,7 @@
       "+test=workload",
       "+test=forward",
       "+test=learn",
+      "+test=src_high",
       "+test=static_aging",
       "+test=flush",
       "+test=ring",

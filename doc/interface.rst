@@ -107,7 +107,7 @@ and 1.
    * - 111
      - ``dei``, ignored
    * - 117:112
-     - ``src_port``, chip port of the frame, 0 to 47
+     - ``src_port``, chip port of the frame
    * - 149:118
      - ``handle``, returned unchanged
    * - 159:150
@@ -115,6 +115,15 @@ and 1.
 
 The group bit of a MAC address is bit 40 (the least significant bit of the
 first octet).
+
+The chip's server ports are 0 to 47, but the lanes and the learner take
+``src_port`` as given over its whole range of 0 to 63. A descriptor with
+``src_port`` 48 to 63 is forwarded by the same rules as any other,
+including the clearing and the return of its own bit in a flood mask, and
+its source is learned on that port.
+The learner keeps a move token bucket for each of the 64 values, and a move
+to such a port takes a token from that port's bucket alone. Static entries
+and port flushes accept the same range.
 
 Results
 -------
@@ -154,16 +163,68 @@ its set index is the XOR of its seven bytes (``fid`` and the six octets of
 the address). A lookup hits a way whose entry is valid and whose ``fid`` and
 ``mac`` equal the key.
 
+A frame is admitted when ``CTRL.relay_en`` of the lane is 1 and the lane's
+queue depth for the class is below ``THRESH[class]``. Admission always uses
+the lane's own register and depth, whatever the value of ``src_port``.
+
 1. ``fid`` 0 marks an unconfigured VLAN. The result is a flood with an empty
    mask, no station lookup counts, and nothing is learned. Software must not
    map a VLAN to ``fid`` 0.
 2. A destination hit on port *p* other than ``src_port`` gives unicast with
    only bit *p* set.
 3. A destination hit on ``src_port`` gives hairpin, with only bit
-   ``src_port`` set, when ``CTRL.relay_en`` of the lane is 1 and the lane's
-   queue depth for the class is below ``THRESH[class]``.
+   ``src_port`` set, when the frame is admitted.
 4. Every other case gives flood, with the flood group's member mask less
-   bit ``src_port``.
+   bit ``src_port``. When the frame is admitted, bit ``src_port`` is set as
+   well, whether or not the group holds that port, so the frame also
+   returns out of its ingress port.
+
+Rule 4's returned bit is the late ECO. The frozen netlist of RTL freeze,
+which the ECO patches, never sets bit ``src_port`` in a flood.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - case
+     - ``kind``
+     - ``mask``
+   * - ``fid`` 0, admitted or not
+     - flood
+     - 0
+   * - destination miss, admitted
+     - flood
+     - group less ``src_port``, plus bit ``src_port``
+   * - destination miss, not admitted
+     - flood
+     - group less ``src_port``
+   * - destination hit on *p* other than ``src_port``
+     - unicast
+     - bit *p*
+   * - destination hit on ``src_port``, admitted
+     - hairpin
+     - bit ``src_port``
+   * - destination hit on ``src_port``, not admitted
+     - flood
+     - group less ``src_port``
+
+A frame is not admitted while ``relay_en`` is 0, while the depth equals or
+exceeds the threshold, and never with a threshold of 0. With an empty flood
+group, an admitted miss gives bit ``src_port`` alone. A static entry is hit
+like a learned one, so a static destination gives the same unicast, hairpin
+or flood as a dynamic entry on its port would. A group destination address
+(bit 40 set, broadcast included) is never learned, so it misses and floods
+unless software has written a static entry for it. For ``src_port`` 48 to
+63 the returned bit is that value, for example bit 50 for ``src_port`` 50.
+
+Every flood counts once in ``CNT_FLOOD``, with or without the returned
+bit. ``CNT_UNICAST`` and ``CNT_HAIRPIN`` count only rules 2 and 3, and the
+learn event of a frame does not depend on its forwarding result.
+
+A descriptor transferred after the response to a ring write of ``CTRL`` or
+``THRESH[class]`` is admitted against the new value, and one in flight may
+see either value. Queue depth updates take effect as section Queue depths
+gives. Both the hairpin and the returned bit of one frame follow the same
+admission.
 
 Learning, after the source lookup in the same ``fid``:
 

@@ -1,7 +1,7 @@
 # sim targets
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload forward learn static_aging flush ring ring_reset core_reset reset_min protocol review
+BENCH_TESTS := workload forward learn src_high static_aging flush ring ring_reset core_reset reset_min protocol review
 BENCH_RTL = rtl/rrp_pkg.sv $(filter-out rtl/rrp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard macros/*.v)) tb/rrp_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/rrp_tb

@@ -6,7 +6,7 @@ import random
 
 from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE
 from rrp_model import (
-    LANES, WAYS, SETS, STOP_LEARNER, STOP_TOP, MASK32, set_hash, KIND_UNICAST,
+    LANES, WAYS, SETS, STOP_LEARNER, STOP_TOP, MASK32, MASK64, set_hash, KIND_UNICAST, KIND_HAIRPIN, KIND_FLOOD,
     LANE_CTRL, LANE_STATUS, LANE_THRESH, LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN,
     LANE_CNT_FLOOD, LANE_CNT_LEARN, TBL_INDEX, TBL_DATA_LO, TBL_DATA_HI, TBL_CMD, TABLE_STATION, TABLE_VLAN,
     LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
@@ -221,14 +221,15 @@ def test_forward(script):
 
 # LEARNING
 
-def exhaust_buckets(script, movers, spare, twins=None):
+def exhaust_buckets(script, movers, spare, twins=None, ports=range(48)):
     """Moves every mover to each port in turn, one frame a slot, so that the last movers of each
-    round find the bucket empty. The movers start on port 47, and the spare stands in for the one that
-    stays there. With twins, two lanes also learn a new station in one slot on every sixth port."""
-    learn(script, [(mac, 47) for mac in movers], lanes=[0, 1, 2, 3])
-    for port in range(48):
+    round find the bucket empty. The movers start on the last port, and the spare stands in for the one
+    that stays there. With twins, two lanes also learn a new station in one slot on every sixth port."""
+    home = ports[-1]
+    learn(script, [(mac, home) for mac in movers], lanes=[0, 1, 2, 3])
+    for port in ports:
         batch = movers
-        if port == 47:
+        if port == home:
             learn(script, [(spare, 0)])
             batch = movers[:-1] + [spare]
         if twins is not None and port % 6 == 0:
@@ -441,6 +442,133 @@ def test_learn(script):
         probe(script, mac)
     script.drain()
     check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED))
+    script.end()
+
+
+# SOURCE PORTS 48 TO 63
+
+VID_WIDE = 50       # fid 1, group 4
+GROUP_WIDE = 4
+HIGH_PORTS = range(48, 64)
+
+
+def test_src_high(script):
+    # the token refill period is set before anything else, so that no refill falls in the test
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0xFFFF)
+    script.configure({VID_A: (FID_A, 1), VID_B: (FID_B, 2), VID_WIDE: (FID_A, GROUP_WIDE)},
+                     {1: GROUP_MASKS[1], 2: GROUP_MASKS[2], GROUP_WIDE: MASK64})
+
+    # new stations on every high port, seen as unicast from every lane
+    script.note(1)
+    highs = [(station(0x3000 + port), port) for port in HIGH_PORTS]
+    learn(script, highs, lanes=[0, 1, 2, 3])
+    for mac, port in highs:
+        probe(script, mac)
+        probe(script, mac, vid=VID_WIDE, src=port ^ 1)
+    script.settle()
+    for mac, _ in highs[5:8]:
+        script.check_tables(set_hash(FID_A, mac), [script.model.learner.find(FID_A, mac)])
+
+    # a frame from the station's own port sends a refresh, which the learner does not count
+    script.note(2)
+    for number, (mac, port) in enumerate(highs):
+        script.dsc(number % LANES, BROADCAST, mac, VID_A, 0, port)
+    script.settle()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED))
+
+    # floods from high ports: the source bit leaves a group that holds it, and fid 0 stays empty
+    script.note(3)
+    unknown = station(0x30FF)
+    for lane in range(LANES):
+        for port in HIGH_PORTS:
+            script.dsc(lane, unknown, sa_free(lane), VID_WIDE, port % 8, port)
+            script.dsc(lane, unknown, sa_free(lane), VID_A, port % 8, port)
+        script.dsc(lane, highs[5][0], station(0x30F0 + lane), VID_NONE, 0, 53 + 2 * (lane % 2))
+    script.settle()
+    for lane in range(LANES):
+        probe(script, station(0x30F0 + lane))
+
+    # unicast between high ports, and hairpin on ports 53 and 55 under the class threshold
+    script.note(4)
+    at_53 = highs[5][0]
+    at_55 = highs[7][0]
+    for lane in range(LANES):
+        script.dsc(lane, at_55, sa_free(lane), VID_WIDE, 3, 53)
+        script.dsc(lane, at_53, sa_free(lane), VID_WIDE, 3, 53)
+    script.drain()
+    for lane in range(LANES):
+        script.wr(lane, LANE_CTRL, 1, nowait=True)
+        script.wr(lane, LANE_THRESH + 3, 8, nowait=True)
+    script.rsync()
+    for depth in (7, 8):
+        for lane in range(LANES):
+            script.qd(lane, 3, depth)
+        for lane in range(LANES):
+            script.dsc(lane, at_53, sa_free(lane), VID_WIDE, 3, 53)
+            script.dsc(lane, at_55, sa_free(lane), VID_WIDE, 3, 55)
+            script.dsc(lane, at_55, sa_free(lane), VID_WIDE, 3, 53)
+        script.drain()
+    for lane in range(LANES):
+        script.wr(lane, LANE_CTRL, 0, nowait=True)
+    script.rsync()
+
+    # a static entry on port 55 forwards there and is never learned over
+    script.note(5)
+    fixed = station(0x3100)
+    script.static(FID_A, fixed, 55)
+    script.settle()
+    probe(script, fixed)
+    for lane in range(LANES):
+        script.dsc(lane, BROADCAST, fixed, VID_A, 0, 60 + lane)
+    script.settle()
+    probe(script, fixed, src=55)
+    script.check_tables(set_hash(FID_A, fixed), [script.model.learner.find(FID_A, fixed)])
+
+    # a flush of port 55 keeps stations on the ports that share its low bits
+    script.note(6)
+    aliases = [(station(0x3200 + port), port) for port in (7, 23, 39, 54, 63)]
+    learn(script, aliases, lanes=[0, 1, 2, 3])
+    for lane in range(LANES):
+        for mac, _ in aliases:
+            script.dsc(lane, mac, sa_free(lane), VID_A, lane, 55)
+    script.wr(STOP_LEARNER, LEARNER_FLUSH, FLUSH_PORT | (55 << 8))
+    script.model.learner.flush(FLUSH_PORT, 55, 0)
+    script.wait_learner_idle()
+    for mac, _ in highs + aliases + [(fixed, 55)]:
+        probe(script, mac)
+    script.settle()
+
+    # every high port's bucket: four moves, then a fifth discarded with its station left in place
+    script.note(7)
+    movers = [station(0x3300 + k) for k in range(5)]
+    for mac in exhaust_buckets(script, movers, station(0x330F), ports=HIGH_PORTS):
+        probe(script, mac)
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED))
+    # the buckets of ports 0 to 47 are still full
+    movers = [station(0x3400 + k) for k in range(5)]
+    for mac in exhaust_buckets(script, movers, station(0x340F)):
+        probe(script, mac)
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED))
+
+    # refills stop at MOVE_DEPTH in every bucket. The depth is odd because a decrement with bit 1 or
+    # bit 2 inverted still empties a bucket of 4 or 6 tokens in 4 or 6 moves.
+    script.note(8)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_DEPTH, 7)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 2)
+    script.wait(400)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0xFFFF)
+    script.rsync()
+    script.model.learner.refill_full()
+    movers = [station(0x3500 + k) for k in range(8)]
+    for mac in exhaust_buckets(script, movers, station(0x350F), ports=range(64)):
+        probe(script, mac)
+    script.drain()
+    check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_MOVE_LIMITED))
+
+    check_lane_counters(script)
+    check_learner_counters(script)
     script.end()
 
 
@@ -1586,6 +1714,7 @@ def test_review(script):
 TESTS = {
     "forward": test_forward,
     "learn": test_learn,
+    "src_high": test_src_high,
     "static_aging": test_static_aging,
     "flush": test_flush,
     "workload": test_workload,

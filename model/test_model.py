@@ -45,6 +45,15 @@ class Forwarding(unittest.TestCase):
         _, event = model.decide(1, Descriptor(STATION, 0x0100_0000_0001, 10, 0, 3, 1))
         self.assertIsNone(event)
 
+    def test_high_source_port(self):
+        model = configured()
+        model.lanes[0].flood[1] = (1 << 64) - 1
+        result, event = model.decide(0, Descriptor(OTHER, STATION, 10, 1, 53, 7))
+        self.assertEqual((result.kind, result.mask, result.src_port), (KIND_FLOOD, ((1 << 64) - 1) & ~(1 << 53), 53))
+        self.assertEqual((event.kind, event.port), (LEARN_NEW, 53))
+        model.learner.process(event)
+        self.assertEqual(model.decide(1, Descriptor(STATION, OTHER, 10, 0, 55, 7))[0].mask, 1 << 53)
+
     def test_learn_kinds(self):
         model = configured()
         model.learner.process(LearnEvent(LEARN_NEW, 1, OTHER, 3))
@@ -91,6 +100,16 @@ class Learning(unittest.TestCase):
             model.learner.process(LearnEvent(LEARN_MOVE, 1, OTHER + number, 46))
         self.assertEqual(model.learner.counters[LEARNER_CNT_MOVE_LIMITED], 1)
         self.assertEqual(model.lookup(1, OTHER + 4).port, 3)
+
+    def test_move_tokens_of_high_ports(self):
+        model = configured()
+        for number in range(5):
+            model.learner.process(LearnEvent(LEARN_NEW, 1, OTHER + number, 53))
+        for number in range(5):
+            model.learner.process(LearnEvent(LEARN_MOVE, 1, OTHER + number, 55))
+        self.assertEqual(model.learner.tokens[53:56], [4, 4, 0])
+        self.assertEqual(model.learner.tokens[55 - 48], 4)
+        self.assertEqual(model.lookup(1, OTHER + 4).port, 53)
 
     def test_refresh_sweep_flush(self):
         model = configured()
