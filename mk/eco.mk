@@ -12,10 +12,12 @@ eco_copied := rtl tb model tests macros
 
 $(ECO_DIR)/src.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ find $(eco_copied) -type f -not -name '*.pyc' | sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $@.new
+	@{ find $(eco_copied) -type f -not -name "*.pyc" | sort | xargs sha256sum; sha256sum $(ECO_PATCHES) mk/eco.mk; } > $@.new
 	@$(call update_stamp,$@)
 
 # The patches apply in name order. A patch that does not apply cleanly stops the build.
+# The bench reads its cases by a path from the project's root, which is
+# pointed at the copy's regenerated cases.
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	@echo "eco: applying $(ECO_PATCHES)"
 	@rm -rf $(ECO_SRC)
@@ -26,6 +28,8 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	    || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
 	done
 	@cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --out tests/cases > /dev/null
+	@sed -i 's#"tests/cases/"#"$(ECO_SRC)/tests/cases/"#' $(ECO_SRC)/tb/rrp_tb.sv
+	@grep -q '"$(ECO_SRC)/tests/cases/"' $(ECO_SRC)/tb/rrp_tb.sv || { echo "eco: the bench's case folder was not found"; exit 1; }
 	@touch $@
 
 eco-src: $(ECO_SRC)/applied
