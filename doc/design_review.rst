@@ -7,7 +7,9 @@ fail there. The first nine rows are from the first review, the next six
 from a second review of the learner and ring rules, and the last five from
 a review of the partitions' new floorplans and ring read chain, made after
 the first plan failed to route (runs, records 03 to 05). The fixes are now in the
-Shaoguan-RRP interface or the Shaoguan-RRP specification.
+Shaoguan-RRP interface or the Shaoguan-RRP specification. Two later reviews
+follow the table: one of the design as it stood at first sign-off, and one
+of the late ECO's plan.
 
 Bench cases are runs of the top-level testbench with the plusarg shown, and
 the protocol models are the two Murphi models of the learner table protocol.
@@ -220,3 +222,134 @@ A cover marked planned does not exist yet. This record claims no result.
      - ``+test=review``: ring reads of one station row in lanes 1 and 2
        while lane 0 learns a new station in every slot. The reads wait for
        the end of the stream and return a way learned after they were sent.
+
+Review after first sign-off
+---------------------------
+
+This review read what had landed at first sign-off (README, specification,
+constraints, run records 01 to 07 and the layout pictures). Rows marked open
+are not fixed in this design and stay listed in README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **No register is clock gated.** Every flop is clocked in every cycle,
+       although a lane's key, pipeline and boundary registers load once a
+       slot and the learner's holding, walker, token and queue registers are
+       idle most cycles. The specification's Scan section said that clock
+       gates take ``test_mode`` on their test enable, which was not true of
+       the design.
+     - moderate
+     - Open. The Scan section now states that the design has no clock gate.
+       A clock-gate wrapper over the kit's gating cell, banks gated by their
+       load enables at every level, and a design review of that change are
+       planned.
+     - Planned: power before and after, the gating checks, scan shift
+       through the gates.
+   * - **The partitions' clock trees miss their 200 ps target** (362 ps lane,
+       308 ps learner). The top delays its own tree to a mean of 527 ps to
+       match, so about 350 ps of every boundary path's clock is not common
+       and takes the 5% OCV both ways.
+     - moderate
+     - Open. A designed trunk from a clock entry placed by the registers and
+       macros, with balanced branches, is planned; the target is to be
+       derived from it if 200 ps cannot be met.
+     - Record 07 (measured insertion delays).
+   * - **Clock routes were not searched for detours** after one top layout
+       took a 268 um route over lane 3 for about 90 um between pins.
+     - minor
+     - Each clock net's routed length is compared with its Steiner estimate
+       at the clock tree stage (``make clock-detours``).
+     - Record 08: no detour at any level, frozen or ECO.
+   * - **Each partition gives test_mode a port buffer that drives nothing.**
+     - minor
+     - Open. The buffer is to drive the clock gates' test enables once they
+       exist, and to go otherwise.
+     - Record 07.
+   * - **Release bars were never run**, and the learner's own bench reached
+       83.3% of its mutant draw against a bar of 85%. ``src_port`` has six
+       bits, but the interface gave only 0 to 47 while the learner holds 64
+       move token buckets, so two survivors sat where no legal input reached.
+     - moderate
+     - The interface states that the lanes and the learner take ``src_port``
+       over 0 to 63. ``+test=src_high`` drives ports 48 to 63 and refills
+       every bucket to its full depth. Release runs are recorded.
+     - ``+test=src_high``; learner mutants 29 of 30, 90.0% by the own bench
+       (record 08).
+   * - **The top's IR row gave the wrong mechanism** ("one node at the
+       partition's centre") and did not say why VSS reads twice VDD.
+     - minor
+     - The row now gives what the drop solver's current and voltage files
+       show: each partition's supply is one node joined to the centre of
+       every M5 pin shape, and the VSS feeds lie 5.0 to 6.7 um of 0.12 um M5
+       from the nearest VSS M8 crossing, against at most 1.3 um for VDD.
+     - Record 08; ``make top-ir`` stands in.
+   * - **No single clean sign-off** rebuilt every level from an empty build
+       folder and ran every check.
+     - moderate
+     - Open. ``make signoff`` now also builds and signs off the ECO.
+     - Planned.
+
+Review of the late ECO
+----------------------
+
+A reviewer with only the requirements and the ECO's plan (with the
+interface rules that the change touches and the lane pipeline) worked the
+new flood return through the forwarding rules and the slot schedule. The
+plan held in 28 worked cases, among them ``fid`` 0, empty groups and groups
+with and without the ingress port, a depth at and above the threshold,
+threshold 0, static entries, group destinations, ``src_port`` up to 63, and
+which frame's registers hold in L5. The faults it showed follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **The plan ended at fill and GDS.** One new signal drives all 64 mask
+       bits, the locked drivers cannot be repaired, and no step proved the
+       patched netlist or signed off the levels.
+     - moderate
+     - The ECO stage buffers and sizes only its own cells, then equivalence
+       with the patched RTL, flat timing and whole sign-off runs of the
+       lane, the learner and the top follow.
+     - Record 08: equivalence passes; the three ECO sign-off runs.
+   * - **The 2% budget had no counting rule.**
+     - minor
+     - The share is cells added, removed, resized and moved, over the
+       frozen lane's 12,923 logic instances, as a goal of the lane's ECO
+       sign-off.
+     - Goal ``eco_share_pct`` (record 08).
+   * - **The plan stated the depth compare's cycle two ways**, so a bench
+       written from it could expect the wrong depth around an update.
+     - minor
+     - The interface's rule of section Queue depths stands for the return as
+       for the hairpin, and the return uses the hairpin's own admission.
+     - ``+test=forward`` step 8: depth changes in flight allow either result.
+   * - **Admission reads the lane's own relay enable and depth** even when
+       ``src_port`` names another port, so a flood can return out of port 50
+       on port 5's admission.
+     - minor
+     - Stated in the interface (section Forwarding rules) with no gate.
+     - ``+test=forward`` step 8: ``src_port`` 50 to 57 on every lane.
+   * - **The plan's sentence on static entries** left out a static hit on
+       the ingress port that is not admitted.
+     - minor
+     - The interface's outcome table gives it: flood less ``src_port``, no
+       return.
+     - ``+test=forward`` step 8: static hairpin admitted and not.
+   * - **A group destination was said to miss always,** but software can
+       write a static entry for one, which then hits.
+     - minor
+     - The interface states that a group destination misses unless a static
+       entry holds it.
+     - ``+test=forward`` step 8: a static entry for a group address.
+

@@ -485,8 +485,9 @@ Scan replaces every flop but the synchronizer stages. There are 25 chains:
 - one on ``ring_clk`` in the top
 
 Chains are stitched by location after the first global placement, and no
-chain ends on a synchronizer's first stage. Clock gates take ``test_mode`` on
-their test enable.
+chain ends on a synchronizer's first stage. The design has no clock gate
+and no reset bypass, so ``test_mode`` reaches every partition's port and
+steers nothing yet.
 
 ``scan_en``, ``test_mode`` and the chain ends reach the partitions as plain
 buffered nets from the south pins, with no register on the way, because a scan
@@ -815,57 +816,34 @@ insertion delay. A boundary register placed at its pin needs only a small
 part of its 400 ps, and the flat timing across both levels gives the top's
 wire what the partitions leave.
 
-.. list-table::
+.. list-table:: Partition budgets
    :header-rows: 1
 
-   * - interface
-     - lane
-     - learner
-     - ``func`` delay
-   * - ``dsc_``
-     - in
-     - 
-     - 600 ps
-   * - ``res_``
-     - out
-     - 
-     - 600 ps
-   * - ``lrn_`` (``lrn0_`` to ``lrn3_`` at the learner)
-     - out
-     - in
-     - 600 ps
-   * - ``rpl_`` (``rpl_west_``, ``rpl_east_`` at the learner)
-     - in
-     - out
-     - 600 ps
-   * - ``qd_``
-     - in
-     - 
-     - 600 ps
-   * - ``cfg_req_``
-     - in
-     - in
-     - 600 ps
-   * - ``cfg_rsp_``
-     - out
-     - out
-     - 600 ps
-   * - ``slot_sync``
-     - in
-     - in
-     - 600 ps
-   * - ``rst_n``
-     - in
-     - in
-     - 600 ps
-   * - ``init_done``
-     - out
-     - out
-     - 600 ps
+   * - partition
+     - inputs
+     - outputs
+     - ``func`` port delay
+     - ``shift`` port delay
+     - minimum delay
+     - clock insertion target, slow corner
+   * - ``rrp_lane``
+     - ``dsc_``, ``rpl_``, ``qd_``, ``cfg_req_``, ``slot_sync``, ``rst_n``
+     - ``res_``, ``lrn_``, ``cfg_rsp_``, ``init_done``
+     - 600 ps (60% of 1.0 ns), 400 ps left to the partition
+     - 6.0 ns (60% of 10 ns) on ``scan_in`` and ``scan_out``
+     - 0
+     - 200 ps
+   * - ``rrp_learner``
+     - ``lrn0_`` to ``lrn3_``, ``cfg_req_``, ``slot_sync``, ``rst_n``
+     - ``rpl_west_``, ``rpl_east_``, ``cfg_rsp_``, ``init_done``
+     - 600 ps (60% of 1.0 ns), 400 ps left to the partition
+     - 6.0 ns (60% of 10 ns) on ``scan_in`` and ``scan_out``
+     - 0
+     - 200 ps
 
-The minimum delay at all partition ports is 0. ``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out`` are not timed in ``func``. In ``shift`` they take
-6.0 ns, the same 60% of the 10 ns period.
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not timed in
+``func``. ``make handoff`` writes this table's figures, read from the
+constraints, as ``budgets.csv`` beside the views.
 
 Power and IR drop
 -----------------
@@ -935,8 +913,47 @@ Other targets
    * - ECO
      - under 2% of lane instances, no macro, pin or outline moves
 
-The one planned ECO changes the lane's flood result on relay-enabled ports.
-It sits beside the flood table, in the front-end channel.
+Late ECO
+--------
+
+The one late change returns a flooded frame out of its ingress port when the
+frame is admitted as for a hairpin (interface, section Forwarding rules). It
+is made in the lane, in ``rrp_lane_decide``, and adds no register, port,
+SRAM access or pipeline cycle, so the result still leaves at T+9.
+
+The frozen design stays as committed at RTL freeze, and ``make`` still
+rebuilds its database. The RTL change and the model and case change are
+patches in ``eco/``, which ``make`` applies to a copy of the sources. The
+copy's synthesis is the reference of the ECO's equivalence and sign-off.
+
+The patch is made on the signed-off routed lane:
+
+- The change is restated against the frozen netlist's registers in two small
+  modules (``eco/return``): the hairpin admission, and the return, which sets
+  the returned bit in the flood mask register's output. Both are synthesized
+  alone.
+- A script takes every net that the routed lane already has in place of the
+  patch's own (the admission is one), so that only the rest is added. The
+  return joins each flood mask bit where the register's buffers end, because
+  the mux after it reads the flood mask only in the flood case. The late hit
+  and select paths then keep their gates, and the admission, which arrives
+  about 650 ps after the clock, meets the mask at its last gate.
+- Before any command is written, the patched netlist is compared with the
+  patched RTL's synthesis over 131,072 weighted random patterns: every
+  register's next state, every macro input and every port must agree, and
+  the 64 mask registers must each show the change.
+- The new cells start beside their pins, held inside the front channel
+  between the flood table's row and the result pins (x 0.4 to 12.4 um,
+  y 168 to 240 um). Every frozen cell is locked and held from repair, so
+  that repair buffers and sizes only the new cells. Fill is taken out and
+  placed again, routing is incremental, and finish, GDS and the views follow
+  as for a partition.
+
+The share of the lane that the ECO touches is the cells added, removed,
+resized and moved, over the frozen lane's 12,923 logic instances. It must
+stay under 2% (258 cells), and no macro, pin or outline may move. The top
+takes the changed lane's views for all four copies and is timed with them,
+and its own layout changes only if they break its timing.
 
 Rules from the design review
 ----------------------------
