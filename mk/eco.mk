@@ -15,22 +15,27 @@ $(ECO_DIR)/src.sha256: FORCE
 	@{ find $(eco_copied) -type f -not -name "*.pyc" | sort | xargs sha256sum; sha256sum $(ECO_PATCHES) mk/eco.mk; } > $@.new
 	@$(call update_stamp,$@)
 
-# The patches apply in name order. A patch that does not apply cleanly stops the build.
+# The patches apply in name order. A patch that does not apply cleanly stops the build. The
+# copy is made beside the old one and then takes its place.
 # The bench reads its cases by a path from the project's root, which is
 # pointed at the copy's regenerated cases.
 $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	@echo "eco: applying $(ECO_PATCHES)"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r $(eco_copied) $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	@cp -r $(eco_copied) $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch \
-	    || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
+	  patch -d $(ECO_SRC).new -p1 --forward --no-backup-if-mismatch -s < $$patch \
+	    || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC).new; exit 1; }; \
 	done
-	@cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --out tests/cases > /dev/null
-	@sed -i 's#"tests/cases/"#"$(ECO_SRC)/tests/cases/"#' $(ECO_SRC)/tb/rrp_tb.sv
-	@grep -q '"$(ECO_SRC)/tests/cases/"' $(ECO_SRC)/tb/rrp_tb.sv || { echo "eco: the bench's case folder was not found"; exit 1; }
-	@touch $@
+	@cd $(ECO_SRC).new && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --out tests/cases > /dev/null
+	@sed -i 's#"tests/cases/"#"$(ECO_SRC)/tests/cases/"#' $(ECO_SRC).new/tb/rrp_tb.sv
+	@grep -q '"$(ECO_SRC)/tests/cases/"' $(ECO_SRC).new/tb/rrp_tb.sv || { echo "eco: the bench's case folder was not found"; exit 1; }
+	@touch $(ECO_SRC).new/applied
+	@rm -rf $(ECO_SRC).old
+	@if [ -d $(ECO_SRC) ]; then mv $(ECO_SRC) $(ECO_SRC).old; fi
+	@mv $(ECO_SRC).new $(ECO_SRC)
+	@rm -rf $(ECO_SRC).old
 
 eco-src: $(ECO_SRC)/applied
 
@@ -177,6 +182,21 @@ $(ECO_LANE)/eq.pass: $(ECO_LANE)/eq.sha256
 .PHONY: eco-eq
 eco-eq: $(ECO_LANE)/eq.pass
 
+# LEARNER
+# The learner's layout does not change. Its signed-off files are copied into
+# the ECO's folder, so that the ECO's sign-off compares them with their start.
+ECO_LEARNER := $(BUILD)/rrp_learner_eco
+ECO_LEARNER_FILES := final.def final.gds
+
+$(foreach file,$(ECO_LEARNER_FILES),$(eval $(call content_stamp,$(ECO_LEARNER)/stamps/$(file).sha,$(BUILD)/rrp_learner/final/$(file))))
+
+$(ECO_LEARNER)/final/%: $(ECO_LEARNER)/stamps/%.sha
+	@mkdir -p $(@D)
+	@cp $(BUILD)/rrp_learner/final/$* $@.new && mv $@.new $@
+
+.PHONY: eco-learner
+eco-learner: $(addprefix $(ECO_LEARNER)/final/,$(ECO_LEARNER_FILES))
+
 # TOP ECO
 # The top takes the changed lane's views for all four copies.
 ECO_TOP := $(BUILD)/rrp_top_eco
@@ -200,7 +220,7 @@ $(ECO_TOP)/final/final.odb $(ECO_TOP)/final/final.v $(ECO_TOP)/final/final.spef:
 
 ECO_TOP_CELL_LEFS := $(filter-out $(TOP_BLOCK_LEFS),$(TOP_CELL_LEFS)) $(ECO_TOP_BLOCK_LEFS)
 ECO_TOP_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-  $(ECO_LANE)/final/final.gds $(BUILD)/rrp_learner/final/final.gds
+  $(ECO_LANE)/final/final.gds $(ECO_LEARNER)/final/final.gds
 
 $(eval $(call content_stamp,$(ECO_TOP)/stamps/gds.sha,flow/gds_merge.py $(ECO_TOP)/final/final.def $(ECO_TOP_CELL_GDS) $(ECO_TOP_BLOCK_LEFS)))
 
@@ -215,7 +235,7 @@ $(ECO_TOP)/final/final.gds: $(ECO_TOP)/stamps/gds.sha
 
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/final/final.gds
-eco: eco-lane eco-top eco-eq
+eco: eco-lane eco-learner eco-top eco-eq
 
 # FLAT TIMING OF THE ECO
 # The same timing run over the ECO's sign-off netlists and parasitics,
@@ -228,3 +248,22 @@ eco-flat-timing:
 	done; done
 	$(MAKE) --no-print-directory flat-timing FLAT_RESULTS=$(ECO_TOP)/flat SIGNOFF_NAME_rrp_lane=rrp_lane_eco \
 	  SIGNOFF_NAME_rrp_learner=rrp_learner_eco SIGNOFF_NAME_rrp_top=rrp_top_eco
+
+# A wrong patch must fail the patch script's check: one gate of the
+# synthesized return logic turned from AND-OR into OR-AND.
+.PHONY: eco-patch-test
+eco-patch-test: $(ECO_PATCH_NETLISTS) $(ECO_DIR)/rrp_lane/synth/synth.v
+	@mkdir -p $(ECO_DIR)/patch_test
+	@awk '/AO21x1_ASAP7_75t_R/ && !done { sub(/AO21x1/, "OA21x2"); done = 1 } { print }' \
+	  $(ECO_DIR)/patch/rrp_lane_eco_return/synth.v > $(ECO_DIR)/patch_test/return_wrong.v
+	@! cmp -s $(ECO_DIR)/patch/rrp_lane_eco_return/synth.v $(ECO_DIR)/patch_test/return_wrong.v \
+	  || { echo "eco-patch-test: no gate was changed"; exit 1; }
+	@if $(PYTHON) scripts/eco/lane_patch.py --frozen $(ECO_LANE_START)/final/final.v \
+	  --patch $(ECO_DIR)/patch/rrp_lane_eco_admit/synth.v --patch $(ECO_DIR)/patch_test/return_wrong.v \
+	  --patched $(ECO_DIR)/rrp_lane/synth/synth.v $(addprefix --lib ,$(ECO_PATCH_LIBS)) $(addprefix --lef ,$(ECO_PATCH_LEFS)) \
+	  --changed 64 --tcl $(ECO_DIR)/patch_test/patch.tcl --report $(ECO_DIR)/patch_test/patch.json \
+	  > $(ECO_DIR)/patch_test/patch.log 2>&1; then \
+	  echo "eco-patch-test: the wrong patch passed the check"; exit 1; fi
+	@tail -n 1 $(ECO_DIR)/patch_test/patch.log
+	@grep -q 'points differ' $(ECO_DIR)/patch_test/patch.log || { echo "eco-patch-test: the check failed for another reason"; exit 1; }
+	@echo "eco-patch-test: the wrong patch fails the check"

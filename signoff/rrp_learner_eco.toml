@@ -3,8 +3,8 @@ design = "designs/rrp_learner_eco.json"
 
 [files]
 synth = "build/rrp_learner/synth/synth.v"
-def = "build/rrp_learner/final/final.def"
-gds = "build/rrp_learner/final/final.gds"
+def = "build/rrp_learner_eco/final/final.def"
+gds = "build/rrp_learner_eco/final/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
