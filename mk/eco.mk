@@ -267,3 +267,15 @@ eco-patch-test: $(ECO_PATCH_NETLISTS) $(ECO_DIR)/rrp_lane/synth/synth.v
 	@tail -n 1 $(ECO_DIR)/patch_test/patch.log
 	@grep -q 'points differ' $(ECO_DIR)/patch_test/patch.log || { echo "eco-patch-test: the check failed for another reason"; exit 1; }
 	@echo "eco-patch-test: the wrong patch fails the check"
+
+# The ECO's cells, highlighted beside the flood table.
+$(eval $(call content_stamp,$(ECO_LANE)/stamps/eco_picture.sha,flow/eco_picture.tcl $(ECO_LANE)/final/final.def))
+
+$(ECO_LANE)/final/eco_cells.png: $(ECO_LANE)/stamps/eco_picture.sha
+	@rm -f $@
+	@QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(ECO_LANE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PICTURE_TOOL) -gui -no_init -exit flow/eco_picture.tcl > $(ECO_LANE)/logs/eco_picture.log 2>&1 \
+	|| { tail -n 20 $(ECO_LANE)/logs/eco_picture.log; exit 1; }
+	@test -s $@ || { echo "rrp_lane_eco: no picture written"; exit 1; }
+
+eco-lane: $(ECO_LANE)/final/eco_cells.png

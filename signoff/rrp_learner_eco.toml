@@ -60,6 +60,6 @@ plusargs = ["+test=registers", "+test=learn", "+test=static_full", "+test=aging"
 # The learner's layout does not change. Its bench is the top-level bench
 # over the whole RTL, which the ECO patches, so it runs again here.
 [frozen]
-start = "build/rrp_learner/final/final.def"
+start = "build/signoff/rrp_learner/layout/final.odb"
 keep = ["netlist", "placement", "base_layers", "pins", "outline"]
 reason = "the ECO changes only the lane; the learner keeps its signed-off layout"
