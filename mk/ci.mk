@@ -6,9 +6,9 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early placed-netlist-rrp_lane
+.PHONY: ci ci-function ci-eco ci-flow ci-early placed-netlist-rrp_lane
 
-ci: ci-function ci-flow ci-early cases-check top-ir-test clock-detours-test
+ci: ci-function ci-eco ci-flow ci-early cases-check top-ir-test clock-detours-test
 	@echo "ci: every step passed"
 
 ci-function:
@@ -20,6 +20,14 @@ ci-function:
 	  status=$$?; tail -n 12 $(CI_OUT)/$$level.function.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
+
+# The ECO's patched sources, and the bench on them.
+ci-eco: eco-src
+	@mkdir -p $(CI_OUT)
+	@echo "function checks of rrp_lane_eco"
+	@$(SIGNOFF) run signoff/rrp_lane_eco.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI_OUT)/rrp_lane_eco.function > $(CI_OUT)/rrp_lane_eco.function.log 2>&1; \
+	status=$$?; tail -n 6 $(CI_OUT)/rrp_lane_eco.function.log; test $$status -eq 0
 
 $(BUILD)/rrp_lane/detail_place.v: $(BUILD)/rrp_lane/detail_place.odb flow/write_netlist.tcl
 	FLOW_LEVEL=rrp_lane FLOW_RESULTS=$(BUILD)/rrp_lane FLOW_STAGE=detail_place PLATFORM_DIR=$(PLATFORM_DIR) \
