@@ -8,8 +8,9 @@ from a second review of the learner and ring rules, and the last five from
 a review of the partitions' new floorplans and ring read chain, made after
 the first plan failed to route (runs, records 03 to 05). The fixes are now in the
 Shaoguan-RRP interface or the Shaoguan-RRP specification. Two later reviews
-follow the table: one of the design as it stood at first sign-off, and one
-of the late ECO's plan.
+follow the table: one of the design as it stood at first sign-off, one of
+the late ECO's plan, and one of the planned clock gates and partition
+clock trunks.
 
 Bench cases are runs of the top-level testbench with the plusarg shown, and
 the protocol models are the two Murphi models of the learner table protocol.
@@ -352,4 +353,63 @@ which frame's registers hold in L5. The faults it showed follow.
      - The interface states that a group destination misses unless a static
        entry holds it.
      - ``+test=forward`` step 8: a static entry for a group address.
+
+Review of the clock gate and trunk plan
+---------------------------------------
+
+A reviewer with only the requirements and the plan (specification, section
+Planned change: clock gates and partition clock trunks) worked the gates'
+enables in their slot phases, scan shift and capture, reset and the table
+clear, ring accesses to gated banks, the trunks' delays and the top's
+matching. The enables load when the plan says, reset and the table clear
+pass through the gates, ring writes and reads work, and the slow-corner
+trunk delays (about 190 and 182 ps before the 10% allowance) and the OCV
+figure recompute. The plan is not built, so no row is covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **Sign-off's shift mode holds every gate's test enable at 1,** and
+       OpenSTA passes no edge through such a gate, so shift hold of 70% of
+       the flops could go unchecked while the flow, with the enable free,
+       never sees it.
+     - serious
+     - Sign-off times registers behind a gate held open, as its
+       documentation states, and its timed endpoint count must equal each
+       level's register count in both modes.
+     - Planned: ``timed_endpoints`` of each whole run.
+   * - **Capture cannot test an enable** when the test enable is
+       ``test_mode``, which holds every gate open in capture; a stuck write
+       decode of a configuration register would pass every pattern.
+     - moderate
+     - The test enable is ``scan_en``: every gate is open in shift and
+       follows its enable in capture.
+     - Planned: scan shift simulation through the gates.
+   * - **The top's matching delays are all cells** while the partitions'
+       trees are partly wire, so a boundary balanced at SS is about 19 ps
+       out at FF, against the plan's 12 ps.
+     - moderate
+     - Matching delays take the trees' mix of cells and wire and are
+       balanced at both corners, and the budgets take 20 ps of corner skew.
+     - Planned: flat timing at FF.
+   * - **The block's east output registers on the top's 460 ps tree** miss
+       the 450 ps output delays by about 10 to 25 ps.
+     - moderate
+     - They take a tap of their own at about 420 ps.
+     - Planned: sign-off slack of the top's outputs.
+   * - **Port-enabled gates** were to stand at the pins and also to move to
+       their banks' centres.
+     - minor
+     - They stay at the pins, fed from a delayed tap.
+     - Planned.
+   * - **Two power figures were off**: three macros' clock power and the
+       saving's share of a total that counts the SRAMs twice.
+     - minor
+     - Corrected in the plan.
+     - None needed.
 

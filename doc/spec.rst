@@ -955,6 +955,256 @@ stay under 2% (258 cells), and no macro, pin or outline may move. The top
 takes the changed lane's views for all four copies and is timed with them,
 and its own layout changes only if they break its timing.
 
+Planned change: clock gates and partition clock trunks
+------------------------------------------------------
+
+This section is the plan of the next change to the architecture. None of
+it is in the RTL or the layouts yet, and every figure in it is an estimate.
+It was reviewed before any RTL was written (design review, section Review
+of the clock gate and trunk plan), and the fixes that the review asked for
+are at its end. Once built, it adds the sections Clock gates and Clock
+power and replaces Scan and Insertion delay.
+
+Clock gates
+~~~~~~~~~~~
+
+The gates sit behind one wrapper, ``rrp_clock_gate`` (``clk``, ``enable``, ``test_enable``,
+``gated_clk``). Its parameter ``BRANCH`` picks ``ICGx4_ASAP7_75t_L`` for a leaf gate (up to 24 flops) or
+``ICGx5_ASAP7_75t_L`` for a branch gate (up to eight leaf buffers). The cell latches ``ENA | SE`` while
+``CLK`` is low and gives ``GCLK = CLK & latch``. A behavioural model serves every simulation.
+
+- A bank with a load enable and at least 6 flops gets a gate beside it. The enable is the load
+  condition, ORed with the synchronous reset where the bank has one, and the data side keeps its source
+  choice only. A gate passes the edge that ends the cycle in which its enable is high ("high in"), as
+  the multiplexer it replaces does. A (new) enable replaces loading in every cycle and is chosen from
+  the cycles in which its bank is read.
+- "Loads" is the share of cycles in the workload run (four lanes at one descriptor a slot, a new station
+  every fourth slot, no aging, ring traffic for set-up only).
+
+=================================================  =====  ========  ===================================================  ============  ========
+lane bank                                          flops  gates     enable                                               high in       loads
+=================================================  =====  ========  ===================================================  ============  ========
+L1 fields (``da_l1`` to ``handle_l1``)             149    1 branch  ``dsc_valid`` (port)                                 T+1           1/3
+``fid_l3``, ``group_l3``                           16     1 leaf    ``stage_valid[2]``                                   L2            1/3
+L4 fields (``fid_l4`` to ``handle_l4``)            106    1 branch  ``stage_valid[3]``                                   L3            1/3
+``key_mac``                                        48     1 branch  ``stage_valid[3]`` or ``[4]`` (new)                  L3, L4        2/3
+compare ``hit``, ``port``, ``static_flag``         128    8 leaf    ``stage_valid[4]`` or ``[5]`` (new)                  L4, L5        2/3
+``flood_mask_l5``                                  64     1 branch  ``stage_valid[4]`` (new)                             L4            1/3
+``replica_set``, ``_row``, ``_data``               139    1 branch  ``rpl_valid`` (port)                                 arrival       1/12
+``depth_class``, ``_value``; ``depths``            147    9 leaf    ``qd_valid`` (port, new); ``depth_valid`` and class  arrival, + 1  16 loads
+``res_data``                                       107    1 branch  ``stage_valid[5]``                                   L5            1/3
+``lrn_data``                                       76     1 branch  ``learn``                                            L6            1/3
+``request_write``, ``_addr``, ``_wdata``           49     1 branch  ``cfg_req_valid`` (port, new)                        arrival       ring
+``counters``, 32 each                              160    5 branch  its count event, or reset                            L1, L6, L7    1/5
+``thresholds``, ``relay_enable``, ``table_index``  141    9 leaf    a write to its address, or reset                     request + 1   ring
+``table_data``, two halves                         64     2 branch  see below                                            read end      ring
+``cfg_rsp_rdata``, ``cfg_rsp_error``               33     1 branch  respond, ``table_done``, ``cfg_rsp_valid``           request + 1   ring
+``clear_row``, ``init_done``                       9      1 leaf    not ``init_done``, or reset                          reset         clear
+=================================================  =====  ========  ===================================================  ============  ========
+
+The lane's 44 gates hold 1,436 of its 1,458 flops (98.5%). The reset copy, ``slot_phase``,
+``stage_valid``, the read-done and valid bits, ``replica_pending`` and the table request stay free.
+
+================================================  =====  ========  ==================================================  ============  ======
+learner bank (slot phases)                        flops  gates     enable                                              high in       loads
+================================================  =====  ========  ==================================================  ============  ======
+``in_data``, 76 a lane                            304    4 branch  ``lrnN_valid`` (port, new)                          arrival       1/3
+``hold_data``, 76 a lane                          304    4 branch  ``store_event`` or ``store_refresh``                arrival + 1   1/3
+operation (``op_set`` to ``op_flush_kind``)       82     1 branch  ``take_event``, ``_table`` or ``_walk``             phase 2       1/12
+row flags and phase 1 registers                   146    9         ``phase1`` and ``op_valid`` (new)                   phase 1       1/12
+``refresh_row``, ``refresh_entry``                39     1 branch  ``refresh_take``                                    phase 1       1/3
+``rpl_west_data``, ``rpl_east_data``              278    2 branch  ``replica_valid``                                   phase 2       1/12
+six event counters                                192    6 branch  its count pulse, or reset                           the pulse     1/72
+``age_timer``                                     32     1 branch  see below (new)                                     phase 0       0
+``age_period``, ``move_refill``, ``table_index``  60     3         a write to its address, or reset                    request + 1   ring
+``table_data_lo``, ``table_data_hi``              64     2 branch  see below                                           read end      ring
+``request_*``; ``cfg_rsp_rdata``, ``_error``      82     2 branch  ``cfg_req_valid``; ``respond_now``, ``table_done``  arrival, + 1  ring
+``tokens``, 64 a gate; ``refill_count``           272    5         ``refill`` or a take; ``slot_start``; or reset      phase 0 to 2  1/3000
+``flush_*``; ``step_set``, ``step_row``           27     2 leaf    ``flush_start``; a walk start or step, or reset     phase 2       0
+``clear_addr``, ``clearing``, ``init_done``       10     1 leaf    ``clearing``, or reset                              reset         clear
+================================================  =====  ========  ==================================================  ============  ======
+
+The learner's 43 gates hold 1,892 flops (96.2%). The age timer opens for the reset, ``sweep_start``, the
+cycle after a ``CTRL`` write and, with aging on, each ``slot_start`` before ``age_elapsed``.
+
+==========================================  =====  =========  ===============================================  =======  ========
+top bank                                    flops  gates      enable                                           high in  loads
+==========================================  =====  =========  ===============================================  =======  ========
+``lane_dsc_data``, 160 a lane               640    4 branch   the lane's transfer (ports)                      T        1/3
+merge ``entry_data``, 107 a lane            428    4 branch   ``lane_res_valid`` (new)                         T+7      1/3
+merge ``held_data``, lanes 2 and 3          214    2 branch   ``entry_valid`` and not holding (new)            T+8      1/3
+queue depths (``update_*``, ``lane_qd_*``)  97     5 leaf     ``qd_valid`` (port, new), ``lane_select``        arrival  16 loads
+result counters                             64     2 branch   ``count_step``, or reset                         T+10     2/3
+stop core sides, top register response      493    13 branch  ``start``, ``cfg_rsp_valid``, ``cfg_req_valid``  request  ring
+held ring requests (``ring_clk``)           310    6 branch   ``take``                                         request  ring
+==========================================  =====  =========  ===============================================  =======  ========
+
+The top's 36 gates hold 2,246 of its 6,238 flops (36.0%). The packet bus (3,264), the ring flits, the
+reset unit, the valid bits and the result outputs stay free, the last because they load in every cycle
+(an empty slot carries zero data). In all, 255 gates hold 70.4% of the block's flops.
+
+Enables, resets and the ring
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- A bank with a reset value has the registered reset (``rst_n_q``, ``reset_n``, ``core_rst_n``) in its
+  enable and takes it on today's edge. The others hold data beside a valid bit that the reset clears, so
+  every enable is known from the second edge in reset, and the 16-cycle reset settles every latch. For
+  the four-state run, the gate model leaves ``GCLK`` unknown only while ``ENA | SE`` is.
+- After reset every gate is closed but the clear banks', which stay open through the 256-cycle table
+  clear and close when ``init_done`` rises. The clear writes the SRAMs, whose clocks are not gated.
+- A ring write loads the request registers on its arrival edge, and the next cycle's decode opens only
+  the addressed register's gate. A ring read takes a register's output and needs no clock.
+- Each half of a table data register has a gate, open for a ring write to that half and for the end of a
+  table read (lane: ``table_done`` and not ``table_write``; learner: ``table_done`` of a master or age
+  read, ``table_absent`` of a read). The lane's ring read chain (about 70 ps left) loses a hold input
+  (10 to 20 ps, estimate from one multiplexer). The lane's response bank also opens after a response.
+- SRAM clock pins stay free on leaf buffers of their own, since the macros have enables and their read
+  data and hold count from the registers' mean. Their Liberty charges 1.345 pJ an edge whatever the
+  enable, so gating three lane macros would save up to 5.4 mW a lane (estimate) in the model only.
+
+The cell's Liberty checks ``ENA`` against the rising edge at ``CLK`` (about 52 ps of setup at SS). The
+latch is open for the whole low phase, so an enable has a whole cycle, not half of one, less the setup,
+30 ps of uncertainty and the gate's lead over its bank (about 40 ps for a leaf gate, 70 ps for a branch
+gate and its leaf buffer). It must settle about 880 ps (leaf) or 850 ps (branch) after the registers'
+clock (estimate, from the cells' SS Liberty). These enables are late:
+
+- Port inputs (lane ``dsc_valid``, ``rpl_valid``, ``qd_valid``, ``cfg_req_valid``, learner
+  ``lrnN_valid``, ``cfg_req_valid``) arrive at the 600 ps port delay and leave about 200 ps of wire, so
+  their gates stand at the pins. ``dsc_valid`` then drives one gate instead of 149 selects.
+- The lane's ``learn`` comes from hits up to 200 um away, through a 16-way OR and the first-hit priority
+  (about 350 ps, estimate from the logic depth and the wire).
+- The top's ``lane_res_valid`` from lanes 0 and 1 crosses the die. If it misses, the merge input opens
+  in that lane's result phase of the slot. A late ``cfg_rsp_valid`` leaves the stops' responses free.
+
+Gates in the flow
+^^^^^^^^^^^^^^^^^
+
+- Synthesis keeps the instantiated gates, infers none and merges none. The equivalence check compares
+  the gate cells at their pins, like the macros, lists each gated clock and holds ``test_mode`` at 0.
+- ``test_mode`` is held by case analysis in sign-off only, and ``SE`` stays free in the flow's scenes,
+  because OpenSTA passes no edge through a gate whose ``ENA`` or ``SE`` is held at 1. After the tree and
+  before every repair, each scene (``func`` and ``shift`` at SS and FF) must time every register (1,458
+  in the lane, 1,966 in the learner, 6,238 at the top), or the flow stops.
+- Trunk buffers stand at fixed points, and trunk nets take double width and spacing. After global
+  placement each gate moves to its bank's centre by the nearest tap. The tree builder gets the tap nets
+  and every gated net (``clock_tree_synthesis -clk_nets``) and builds only the leaf levels.
+- The builder does not balance gated branches against free ones, so we do, before timing repair. An
+  early group gets delay buffers ahead of its gate or tap (``insert_buffer -load_pins``), a late one a
+  larger gate or a nearer tap, until each group's mean is within 15 ps of the partition's at SS and FF
+  and each SRAM pin within 20 ps. The late ECO is made on the gated lane and counts its instances.
+
+Scan
+~~~~
+
+Scan replaces every flop but the synchronizer stages. Each gate's ``SE`` is driven by ``test_mode``
+through the partition's ``test_mode`` port buffer, which drives nothing today, and a buffer tree. It is
+0 in ``func`` and 1 in shift and capture, so both clock every flop, and chains pass between gated and
+free flops with no lockup. ``scan_en`` stays off the gates, since capture would then hang on the
+functional enables. Scan cannot see a stuck enable, so the bench and the mutants cover the enables.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each partition's tree has a stated insertion delay, and the top feeds its pin that much earlier. In the
+routed lane (1d63db2), 1,129 flops stand in the front channel (y 103 to 312 um), 61 in the opening, 140
+along the compare channel (y 52 to 309 um) and ``replica_data`` below it (y 6 to 18 um), 221 um high at
+the median, with SRAM clock pins from y 90 to 347 um. The learner's flops fill its channel (y 40 to 290
+um, median 164 um), with macro pins from y 87 to 347 um. Today's trees (362 and 308 ps at SS) start at a
+south pin, so we move the pins:
+
+- Lane: front edge at y 233 um, between the result and learn pins, level with the opening. A root at the
+  pin drives 48 um of M4 through the opening to a junction, whose M5 spine runs north to rows 5 and 6
+  and south to row 0 with a repeater at y 133 um. Two heads at the root run the front channel's spine to
+  row 7 and to ``u_vlan0``. The replica bank, which at y 12 um would be 25 ps late, moves to a region at
+  x 47 to 62 um, y 95 to 130 um, where its input keeps over 300 of its 400 ps (estimates).
+- Learner: west edge at y 175.4 um, in the middle corridor like the learn pins. A root at the pin
+  crosses the corridor on M4 to a junction, whose spine runs north past the event macros to the top
+  master rows and south to the replica registers.
+- Repeaters are ``BUFx24_ASAP7_75t_L`` at most 115 um apart, with ribs for the taps every 25 to 30 um.
+
+========================  =========  ======================================  ========================
+latest path, stage        cell       drives                                  ps at SS (estimate)
+========================  =========  ======================================  ========================
+lane root at the pin      BUFx24     48 um of M4 to the junction             33 + 6
+lane junction             BUFx24     100 um of M5 south                      35 + 17
+lane repeater             BUFx24     81 um of M5 south                       39 + 12
+lane row 0 compare gate   ICGx4      16 flops (7 fF) and 10 um               37 + 2
+lane, 5% late derate                                                         189
+learner root to repeater  BUFx24 x3  26 um of M4, 100 and 75 um of M5 north  31 + 2, 33 + 17, 39 + 11
+learner master row 0 pin  BUFx16f    25 fF and 10 um; 5% late derate         35 + 5; 181
+========================  =========  ======================================  ========================
+
+The model takes the SS LVT Liberty at the chain's slews and Elmore delays of double-width wires (half of
+M5's 19.3 ohm/um, 1.25 times its 0.172 fF/um, and 6.6 fF of taps a segment). Single width gives 221 and
+226 ps. It leaves out detours, vias, input slew and extraction, so we add 10% and set the targets at 210
+ps (lane) and 200 ps (learner) at SS, about 130 and 125 ps at FF (estimate: cells scaled by today's
+SS-to-FF ratios, wires kept), which the partition budgets take. Early groups are delayed.
+
+The top's root feeds a south trunk on M6 and column trunks up the west column, the stage 2 channel and
+the east column. Lanes 0 and 3 take ``clk`` from the column trunks at y 243 um of the die, lanes 1 and 2
+from M7 branches up the channels in front of them, and the learner from the stage 2 trunk at y 186 um.
+The pins see the clock about 249, 222 and 139 ps after the root (456, 372 and 229 um), the partitions'
+registers at about 459, 432 and 339 ps (estimate, same model). The top's register mean is set to the
+latest, about 460 ps against 527 ps today. The per-pin delay loop adds about 27 ps (lanes 1, 2) and 120
+ps (learner), and each top register group hangs on a delay chain from the trunk tap nearest the
+partition that it talks to.
+
+Boundary paths gain a common clock. Today the partitions' branch and the register tree part at the port,
+and 5% OCV costs a boundary path about 0.05 x (527 + 532) = 53 ps. With shared trunks it costs about 21
+ps where the path shares the trunk to the partition's tap (lane 0's descriptors, lane 3's results and
+queue depths), 37 ps for lanes 1 and 2 and the columns, and 40 ps across the die and between lanes and
+learner (estimates, from the arrivals above), and hold at FF in proportion. Wire takes a larger share of
+the partitions' trees, so the per-pin balance must hold within 12 ps at FF too.
+
+Clock power
+~~~~~~~~~~~
+
+The sign-off power run (typical corner, workload) gives the cell figures below. Its macro figures add
+the specification's SRAM powers to the macros' Liberty power, so they count the SRAMs twice.
+
+==========  ==========  =======  ===========  ===============  =================
+level       clock tree  flops    gated flops  flop clocks cut  saving (estimate)
+==========  ==========  =======  ===========  ===============  =================
+lane, each  1.47 mW     1.88 mW  98.5%        75.5%            1.6 to 1.9 mW
+learner     1.57 mW     2.44 mW  96.2%        82.7%            2.3 to 2.8 mW
+top         4.16 mW     9.73 mW  36.0%        28.5%            2.0 to 2.4 mW
+block                            70.4%        55.6%            11 to 13 mW
+==========  ==========  =======  ===========  ===============  =================
+
+A saving is the share of flop clocks cut, times the flops' power and three quarters of the leaf buffers'
+power (the flops' share of the leaf load), and the lower end leaves a fifth of the flops' power to data.
+The top takes the lane's 1.29 uW a flop and the ring side at a quarter, and the gates' own 0.4 mW (1.5
+uW each, from their Liberty) is taken off. That is about 3% of 376.9 mW and a fifth of the cells' 56.8
+mW.
+
+Changes from the review
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each gate's ``SE`` is driven by ``scan_en``, not ``test_mode``. Shift
+  then opens every gate, and capture leaves the functional enables in
+  control, so that scan patterns also test the enables and the logic that
+  feeds only them. The partitions' ``test_mode`` port buffer then has no
+  load and goes.
+- Sign-off holds ``scan_en`` at 1 in ``shift``. Its documentation states
+  that it times registers behind a gate whose enable or test enable is held
+  at 1, which OpenSTA alone does not, and its ``timed_endpoints`` figure
+  must equal the register count of each level in both modes.
+- The top's matching delays are built with the partition trees' mix of
+  cells and wire (about a fifth wire, as double-width trunk), and balanced
+  at SS and FF together. The port budgets and the hold margins take a
+  corner skew of 20 ps.
+- The registers that face the block's east output ports (the packet bus's
+  last stage and the result outputs) hang on a tap of their own, at about
+  420 ps at SS, so that the 450 ps output delays keep their margin. The
+  integration notes state the latency that the output delays assume.
+- Gates whose enables come from a port stay at the pins and are fed from a
+  delayed tap. Only the other gates move to their banks' centres.
+- Gating three lane macros' clocks would save at most about 2.7 mW a lane,
+  since the VLAN and flood macros are read one cycle in three, and the
+  block's saving is about 5% of its power without the SRAMs counted twice
+  (about 220 mW).
+
+
 Rules from the design review
 ----------------------------
 

@@ -279,3 +279,18 @@ $(ECO_LANE)/final/eco_cells.png: $(ECO_LANE)/stamps/eco_picture.sha
 	@test -s $@ || { echo "rrp_lane_eco: no picture written"; exit 1; }
 
 eco-lane: $(ECO_LANE)/final/eco_cells.png
+
+# The four-state run on the patched RTL.
+.PHONY: eco-xcheck
+eco-xcheck: eco-src
+	$(MAKE) --no-print-directory xcheck BENCH_DIR=$(ECO_DIR)/bench \
+	  BENCH_RTL="$(ECO_SRC)/rtl/rrp_pkg.sv $(filter-out $(ECO_SRC)/rtl/rrp_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))"
+
+# The top's IR drop with spread partition current, on the ECO's layouts and
+# the power of the ECO's sign-off runs.
+.PHONY: eco-top-ir
+eco-top-ir:
+	$(MAKE) --no-print-directory top-ir TOP_IR_DIR=$(ECO_TOP)/top_ir TOP_IR_DEF=$(ECO_TOP)/final/final.def \
+	  TOP_IR_POWER=$(BUILD)/signoff/rrp_top_eco/power/instances.tsv \
+	  TOP_IR_LEFS="$(filter-out %/rrp_lane.lef,$(TOP_IR_LEFS)) $(ECO_LANE)/abstract/rrp_lane.lef" \
+	  TOP_IR_REPORTS="rrp_lane=$(BUILD)/signoff/rrp_lane_eco/report.json rrp_learner=$(BUILD)/signoff/rrp_learner_eco/report.json"

@@ -42,3 +42,5 @@ signoff-own:
 	$(MAKE) top-ir
 	$(MAKE) xcheck
 	$(MAKE) eco-flat-timing
+	$(MAKE) eco-xcheck
+	$(MAKE) eco-top-ir
