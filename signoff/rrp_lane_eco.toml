@@ -51,6 +51,8 @@ name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
 
 # LATE ECO
+# The patch removes and resizes no frozen cell, and repair touched only the
+# new ones, so nothing stands under except.
 [frozen]
 start = "build/rrp_lane/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
