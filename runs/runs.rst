@@ -168,4 +168,35 @@ route, DRC in router markers. Area is the standard-cell area.
      - +13.0
      - 29
      - 0
+     -
+   * - 08
+     - e133030
+     - ``rrp_lane_eco``
+     - ECO on the routed lane, GDS, whole sign-off run (PASS)
+     - +22.3 (sign-off)
+     - 0
+     - +7.7
      - 
+     - 0
+     - 1,691
+   * - 08
+     - e133030
+     - ``rrp_learner_eco``
+     - unchanged layout, whole sign-off run (PASS)
+     - +53.5 (sign-off)
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 2,120
+   * - 08
+     - e133030
+     - ``rrp_top_eco``
+     - unchanged layout with the ECO lane's views, GDS, whole sign-off run (28 checks pass, ir open, frozen failed on its start and passes alone after the fix)
+     - +71.6 (sign-off)
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 
+
