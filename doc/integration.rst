@@ -508,8 +508,6 @@ the flood table, and removed, resized or moved none (1.19% of the lane's
 and the top are unchanged, so the block's LEF is the same as before the
 ECO, and the top's own layout did not change. The lanes' timing views
 changed, and the top meets its timing with them. The ECO's sign-off runs
-pass on the lane and the learner (SIGNOFF PASS). The top's run passes every
-check but two: IR, which stands open on a fault of the command (section
-Power), and its frozen check, whose start named a file equal to the final
-layout and which passes alone once it names the signed-off database
-(record 08).
+pass on the lane and the learner (SIGNOFF PASS). The top's release run
+passes 30 checks, its frozen check among them, and fails only IR, which
+stands open on a fault of the command (section Power, record 08).

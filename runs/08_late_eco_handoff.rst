@@ -141,7 +141,8 @@ the same refusal: its layout did not change, and the DEF written again is
 the signed-off one byte for byte. Its start is now the database exported by
 the top's own sign-off run, and a run of ``frozen`` alone then passes with
 no change. The whole top run was not repeated for it, because its other 28
-checks had passed on the same layout and the release run follows.
+checks had passed on the same layout. The release run that followed
+passed 30 checks, frozen among them, and failed only ``ir``.
 
 The project's own checks on the ECO:
 
@@ -256,6 +257,37 @@ a fault in the decrement. The learner's mutant score went from 27 to 29 of
 30 (90.0% by its own bench, 83.3% before). The last survivor sits on a
 hold branch of the token counter that no input reaches, because refills
 and takes fall in different slot phases.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit cb14df5. Each level was run with ``signoff run
+--release`` from it, with its own output folder so that the whole runs
+above stay in place (the lane's and the learner's ECO release runs started
+at c1acfeb, whose sources differ from cb14df5 only in the ECO top's
+configuration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release run
+   * - ``rrp_lane_eco``
+     - SIGNOFF PASS, 30 checks (``record`` against runs/signoff.csv among them)
+   * - ``rrp_learner_eco``
+     - SIGNOFF PASS, 29 checks; its own bench alone reaches the mutant bar
+   * - ``rrp_top_eco``
+     - SIGNOFF FAIL: 30 checks pass; fails ir (the tool: row, which a release does not allow)
+   * - ``rrp_lane``
+     - not run in the time of this release
+   * - ``rrp_learner``
+     - not run in the time of this release
+   * - ``rrp_top``
+     - not run
+
+A release allows nothing open, so the top's ``tool:`` IR row fails it. The
+learner's second bench does not count at a release, and the top-level
+bench alone still reaches the learner's mutant and coverage bars.
 
 Not done in this record
 -----------------------

@@ -192,7 +192,7 @@ route, DRC in router markers. Area is the standard-cell area.
    * - 08
      - e133030
      - ``rrp_top_eco``
-     - unchanged layout with the ECO lane's views, GDS, whole sign-off run (28 checks pass, ir open, frozen failed on its start and passes alone after the fix)
+     - unchanged layout with the ECO lane's views, GDS, whole sign-off run (28 checks pass, ir open, frozen failed on its start); release run: 30 pass, ir fails
      - +71.6 (sign-off)
      - 0
      - +12.1
