@@ -279,9 +279,9 @@ configuration).
    * - ``rrp_top_eco``
      - SIGNOFF FAIL: 30 checks pass; fails ir (the tool: row, which a release does not allow)
    * - ``rrp_lane``
-     - not run in the time of this release
+     - SIGNOFF PASS, 28 checks
    * - ``rrp_learner``
-     - not run in the time of this release
+     - SIGNOFF PASS, 28 checks
    * - ``rrp_top``
      - not run
 

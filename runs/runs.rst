@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS with 5% OCV and 30 ps
+Release 1.0 is commit cb14df5, the frozen design with the late ECO
+(record 08). One row a run that decided something. Timing is at SS with 5% OCV and 30 ps
 setup uncertainty (hold at FF with 10 ps); every figure rests on the SRAMs'
 typical-only views and is an estimate. Overflow is in gcell edges at global
 route, DRC in router markers. Area is the standard-cell area.
