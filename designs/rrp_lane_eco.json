@@ -8,6 +8,7 @@
     "build/eco/src/rtl/rrp_regfile_32x46.sv",
     "build/eco/src/rtl/rrp_sync.sv",
     "build/eco/src/rtl/rrp_reset_sync.sv",
+    "build/eco/src/rtl/rrp_clock_gate.sv",
     "build/eco/src/rtl/rrp_lane.sv",
     "build/eco/src/rtl/rrp_lane_compare.sv",
     "build/eco/src/rtl/rrp_lane_decide.sv",

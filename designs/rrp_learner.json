@@ -8,6 +8,7 @@
     "rtl/rrp_regfile_32x46.sv",
     "rtl/rrp_sync.sv",
     "rtl/rrp_reset_sync.sv",
+    "rtl/rrp_clock_gate.sv",
     "rtl/rrp_learner.sv",
     "rtl/rrp_learner_intake.sv",
     "rtl/rrp_learner_pipeline.sv",

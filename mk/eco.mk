@@ -6,7 +6,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco_copied := rtl tb model tests macros
+eco_copied := rtl tb model tests macros cells
 
 .PHONY: eco-src eco-synth
 

@@ -3,7 +3,8 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload forward learn src_high static_aging flush ring ring_reset core_reset reset_min protocol review
 BENCH_RTL = rtl/rrp_pkg.sv $(filter-out rtl/rrp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard macros/*.v)) tb/rrp_tb.sv
+BENCH_CELLS = $(sort $(wildcard cells/*.v))
+BENCH_SOURCES = $(BENCH_RTL) $(BENCH_CELLS) $(sort $(wildcard macros/*.v)) tb/rrp_tb.sv
 BENCH_BIN := $(BENCH_DIR)/obj/rrp_tb
 CASE_FILES = $(addprefix tests/cases/,$(addsuffix .hex,$(BENCH_TESTS)))
 
@@ -47,7 +48,7 @@ bench: $(BENCH_BIN) $(CASE_FILES)
 	test $$failed -eq 0
 
 # FOUR-STATE RUN
-XCHECK_SOURCES = $(BENCH_RTL) $(sort $(wildcard macros/*.v)) tests/xcheck/rrp_xcheck_tb.sv
+XCHECK_SOURCES = $(BENCH_RTL) $(BENCH_CELLS) $(sort $(wildcard macros/*.v)) tests/xcheck/rrp_xcheck_tb.sv
 
 xcheck: $(BENCH_DIR)/xcheck.log
 

@@ -33,7 +33,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # ports only.
 synth_rtl_common := $(RTL_DIR)/rrp_pkg.sv $(addprefix $(RTL_DIR)/,\
   rrp_sram_256x128.sv rrp_sram_256x64.sv rrp_regfile_128x64.sv rrp_regfile_32x46.sv \
-  rrp_sync.sv rrp_reset_sync.sv)
+  rrp_sync.sv rrp_reset_sync.sv rrp_clock_gate.sv)
 synth_units_rrp_lane = $(sort $(wildcard $(RTL_DIR)/rrp_lane*.sv))
 synth_units_rrp_learner = $(sort $(wildcard $(RTL_DIR)/rrp_learner*.sv))
 synth_units_rrp_top = $(sort $(wildcard $(RTL_DIR)/rrp_top*.sv $(RTL_DIR)/rrp_ring_stop*.sv))
