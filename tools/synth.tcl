@@ -44,9 +44,11 @@ report_check_types > $out/design_rules.txt
 
 # CELL COUNTS
 # Flops must have a scan twin (SDFHx*), except the reset synchronizers' asynchronous flops, which
-# stay out of the chains.
+# stay out of the chains. The clock gate wrapper's two cells are counted on their own; any other
+# latch or gate is a misfit.
 set total 0
 set flops 0
+set clock_gates 0
 set macros 0
 array set by_vt {L 0 R 0 SL 0}
 set misfits {}
@@ -61,6 +63,8 @@ foreach cell [get_cells *] {
   }
   if {[regexp {^DFFHQN} $master]} {
     incr flops
+  } elseif {[regexp {^ICGx[45]_} $master]} {
+    incr clock_gates
   } elseif {[regexp {^(DFF|SDF|DH|DL|ICG)} $master]} {
     incr flops
     if {![regexp {^DFFASRHQN} $master] || ![regexp {(^|\.)stage[12]\$} [get_full_name $cell]]} {
@@ -74,6 +78,7 @@ puts $counts [format "%-12s %8d" cells $total]
 puts $counts [format "%-12s %8d" macros $macros]
 puts $counts [format "%-12s %8d" std_cells $logic]
 puts $counts [format "%-12s %8d" flops $flops]
+puts $counts [format "%-12s %8d" clock_gates $clock_gates]
 foreach {vt name} {L lvt R rvt SL slvt} {
   puts $counts [format "%-12s %8d %5.1f%%" $name $by_vt($vt) [expr {$logic ? 100.0 * $by_vt($vt) / $logic : 0.0}]]
 }
