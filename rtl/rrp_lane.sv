@@ -27,9 +27,9 @@ module rrp_lane
   output logic                   cfg_rsp_valid,
   output logic                   cfg_rsp_error,
   output logic [31:0]            cfg_rsp_rdata,
-  // verilator lint_off UNUSEDSIGNAL
-  // scan is inserted and stitched by the layout flow
   input  logic                   scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  // test_mode steers nothing, and the chains are stitched by the layout flow
   input  logic                   test_mode,
   input  logic [PART_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -57,14 +57,22 @@ module rrp_lane
   // TABLE CLEAR
   logic [7:0] clear_row;
   logic       clear_write;
+  logic       clk_clear;
 
   assign clear_write = rst_n_q && !init_done;
 
-  always_ff @(posedge clk) begin
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_clear (
+    .clk         (clk),
+    .enable      (!rst_n_q || !init_done),
+    .test_enable (scan_en),
+    .gated_clk   (clk_clear)
+  );
+
+  always_ff @(posedge clk_clear) begin
     if (!rst_n_q) begin
       clear_row <= '0;
       init_done <= 1'b0;
-    end else if (!init_done) begin
+    end else begin
       clear_row <= clear_row + 8'd1;
       init_done <= (clear_row == 8'hff);
     end
@@ -79,6 +87,7 @@ module rrp_lane
   logic [2:0]  pcp_l1;
   logic [5:0]  src_port_l1;
   logic [31:0] handle_l1;
+  logic        clk_l1;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -88,15 +97,20 @@ module rrp_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dsc_valid) begin
-      da_l1 <= dsc_data[DSC_DA_LSB +: 48];
-      sa_l1 <= dsc_data[DSC_SA_LSB +: 48];
-      vid_l1 <= dsc_data[DSC_VID_LSB +: 12];
-      pcp_l1 <= dsc_data[DSC_PCP_LSB +: 3];
-      src_port_l1 <= dsc_data[DSC_SRC_LSB +: 6];
-      handle_l1 <= dsc_data[DSC_HANDLE_LSB +: 32];
-    end
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_l1 (
+    .clk         (clk),
+    .enable      (dsc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_l1)
+  );
+
+  always_ff @(posedge clk_l1) begin
+    da_l1 <= dsc_data[DSC_DA_LSB +: 48];
+    sa_l1 <= dsc_data[DSC_SA_LSB +: 48];
+    vid_l1 <= dsc_data[DSC_VID_LSB +: 12];
+    pcp_l1 <= dsc_data[DSC_PCP_LSB +: 3];
+    src_port_l1 <= dsc_data[DSC_SRC_LSB +: 6];
+    handle_l1 <= dsc_data[DSC_HANDLE_LSB +: 32];
   end
 
   // fid and flood group from the VLAN entry
@@ -104,6 +118,7 @@ module rrp_lane
   logic [15:0]  vlan_entry;
   logic [7:0]   fid_l3;
   logic [7:0]   group_l3;
+  logic         clk_l3;
 
   always_comb begin
     if (vid_l1[11]) begin
@@ -113,11 +128,16 @@ module rrp_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      fid_l3 <= vlan_entry[7:0];
-      group_l3 <= vlan_entry[15:8];
-    end
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_l3 (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_l3)
+  );
+
+  always_ff @(posedge clk_l3) begin
+    fid_l3 <= vlan_entry[7:0];
+    group_l3 <= vlan_entry[15:8];
   end
 
   // fid 0 is an unconfigured VLAN and skips the station and flood reads
@@ -131,28 +151,43 @@ module rrp_lane
   logic [2:0]  pcp_l4;
   logic [5:0]  src_port_l4;
   logic [31:0] handle_l4;
+  logic        clk_l4;
 
   assign da_lookup = stage_valid[3] && (fid_l3 != 8'd0);
   assign da_set = set_hash(fid_l3, da_l1);
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      fid_l4 <= fid_l3;
-      sa_l4 <= sa_l1;
-      sa_set_l4 <= set_hash(fid_l3, sa_l1);
-      learn_lookup_l4 <= (fid_l3 != 8'd0) && !sa_l1[40];
-      pcp_l4 <= pcp_l1;
-      src_port_l4 <= src_port_l1;
-      handle_l4 <= handle_l1;
-    end
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_l4 (
+    .clk         (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_l4)
+  );
+
+  always_ff @(posedge clk_l4) begin
+    fid_l4 <= fid_l3;
+    sa_l4 <= sa_l1;
+    sa_set_l4 <= set_hash(fid_l3, sa_l1);
+    learn_lookup_l4 <= (fid_l3 != 8'd0) && !sa_l1[40];
+    pcp_l4 <= pcp_l1;
+    src_port_l4 <= src_port_l1;
+    handle_l4 <= handle_l1;
   end
 
   assign sa_lookup = stage_valid[4] && learn_lookup_l4;
 
   // address copy for the compare channel, destination in L4 and source in L5
+  // The rows compare against the key only in the cycle after a station read, so it holds outside L3 and L4.
   logic [47:0] key_mac;
+  logic        clk_key_mac;
 
-  always_ff @(posedge clk) begin
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_key_mac (
+    .clk         (clk),
+    .enable      (stage_valid[3] || stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_key_mac)
+  );
+
+  always_ff @(posedge clk_key_mac) begin
     if (stage_valid[3]) begin
       key_mac <= da_l1;
     end else begin
@@ -174,10 +209,19 @@ module rrp_lane
   end
 
   // group members less the source port, zero without a flood read
+  // Only the result register reads the mask, in L5, so it loads in L4 alone.
   logic [63:0] flood_read_data;
   logic [63:0] flood_mask_l5;
+  logic        clk_flood_mask;
 
-  always_ff @(posedge clk) begin
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_flood_mask (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (clk_flood_mask)
+  );
+
+  always_ff @(posedge clk_flood_mask) begin
     if (flood_read_done) begin
       flood_mask_l5 <= flood_read_data & ~(64'd1 << src_port_l4);
     end else begin
@@ -193,6 +237,7 @@ module rrp_lane
   logic [2:0]   replica_row;
   logic [127:0] replica_data;
   logic         replica_write;
+  logic         clk_replica;
 
   assign replica_write = slot_phase[1] && replica_pending && init_done;
 
@@ -206,12 +251,17 @@ module rrp_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rpl_valid) begin
-      replica_set <= rpl_data[RPL_SET_LSB +: 8];
-      replica_row <= rpl_data[RPL_ROW_LSB +: 3];
-      replica_data <= rpl_data[RPL_DATA_LSB +: 128];
-    end
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_replica (
+    .clk         (clk),
+    .enable      (rpl_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_replica)
+  );
+
+  always_ff @(posedge clk_replica) begin
+    replica_set <= rpl_data[RPL_SET_LSB +: 8];
+    replica_row <= rpl_data[RPL_ROW_LSB +: 3];
+    replica_data <= rpl_data[RPL_DATA_LSB +: 128];
   end
 
   // TABLE ACCESS FROM THE RING
@@ -394,17 +444,19 @@ module rrp_lane
     );
 
     rrp_lane_compare u_compare (
-      .clk         (clk),
-      .read_done   (station_read_done),
-      .key         ({fid_l4, key_mac}),
-      .read_data   (station_read_data[row]),
-      .ring_select (station_ring_select[row]),
-      .ring_odd    (table_index[0]),
-      .hit         (row_hit[row]),
-      .port        (row_port[row]),
-      .static_flag (row_static[row]),
-      .ring_in     (station_ring_chain[row]),
-      .ring_out    (station_ring_chain[row+1])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .compare_stage (stage_valid[4] || stage_valid[5]),
+      .read_done     (station_read_done),
+      .key           ({fid_l4, key_mac}),
+      .read_data     (station_read_data[row]),
+      .ring_select   (station_ring_select[row]),
+      .ring_odd      (table_index[0]),
+      .hit           (row_hit[row]),
+      .port          (row_port[row]),
+      .static_flag   (row_static[row]),
+      .ring_in       (station_ring_chain[row]),
+      .ring_out      (station_ring_chain[row+1])
     );
   end
 
@@ -428,6 +480,7 @@ module rrp_lane
   rrp_lane_decide u_decide (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
     .qd_valid     (qd_valid),
     .qd_class     (qd_class),
     .qd_depth     (qd_depth),
@@ -455,6 +508,7 @@ module rrp_lane
   rrp_lane_regs u_regs (
     .clk             (clk),
     .rst_n           (rst_n_q),
+    .scan_en         (scan_en),
     .init_done       (init_done),
     .cfg_req_valid   (cfg_req_valid),
     .cfg_req_write   (cfg_req_write),

@@ -3,12 +3,14 @@ module rrp_lane_compare
   import rrp_pkg::*;
 (
   input  logic            clk,
-  input  logic            read_done,    // the row was read in the previous cycle
-  input  logic [55:0]     key,          // {fid, mac}
+  input  logic            scan_en,
+  input  logic            compare_stage,  // L4 or L5, whether or not the row was read
+  input  logic            read_done,      // the row was read in the previous cycle
+  input  logic [55:0]     key,            // {fid, mac}
   input  logic [127:0]    read_data,
   input  logic            ring_select,
   input  logic            ring_odd,
-  input  logic [63:0]     ring_in,      // the selected entry of the rows before this one in the chain
+  input  logic [63:0]     ring_in,        // the selected entry of the rows before this one in the chain
   output logic [1:0]      hit,
   output logic [1:0][5:0] port,
   output logic [1:0]      static_flag,
@@ -20,7 +22,17 @@ module rrp_lane_compare
   assign entry = read_data;
 
   // WAY COMPARE
-  always_ff @(posedge clk) begin
+  // The decision reads these registers only in L5 and L6, so they load only in L4 and L5.
+  logic clk_compare;
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_compare (
+    .clk         (clk),
+    .enable      (compare_stage),
+    .test_enable (scan_en),
+    .gated_clk   (clk_compare)
+  );
+
+  always_ff @(posedge clk_compare) begin
     for (int way = 0; way < 2; way++) begin
       hit[way] <= read_done && entry[way][ENTRY_VALID_BIT] && (entry[way][55:0] == key);
       port[way] <= entry[way][ENTRY_PORT_LSB +: 6];

@@ -4,6 +4,7 @@ module rrp_lane_decide
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 qd_valid,
   input  logic [2:0]           qd_class,
   input  logic [15:0]          qd_depth,
@@ -31,7 +32,11 @@ module rrp_lane_decide
   logic             depth_valid;
   logic [2:0]       depth_class;
   logic [15:0]      depth_value;
+  // verilator lint_off MULTIDRIVEN
+  // each class has a gated clock of its own
   logic [7:0][15:0] depths;
+  // verilator lint_on MULTIDRIVEN
+  logic             clk_depth;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -41,16 +46,35 @@ module rrp_lane_decide
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The class and value are read only under depth_valid, so they load only when a depth arrives.
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_depth (
+    .clk         (clk),
+    .enable      (qd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_depth)
+  );
+
+  always_ff @(posedge clk_depth) begin
     depth_class <= qd_class;
     depth_value <= qd_depth;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      depths <= '0;
-    end else if (depth_valid) begin
-      depths[depth_class] <= depth_value;
+  for (genvar class_index = 0; class_index < 8; class_index++) begin : gen_depths
+    logic clk_depths;
+
+    rrp_clock_gate #(.BRANCH(1'b0)) u_gate_depths (
+      .clk         (clk),
+      .enable      (!rst_n || (depth_valid && (depth_class == 3'(class_index)))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_depths)
+    );
+
+    always_ff @(posedge clk_depths) begin
+      if (!rst_n) begin
+        depths[class_index] <= '0;
+      end else begin
+        depths[class_index] <= depth_value;
+      end
     end
   end
 
@@ -109,20 +133,28 @@ module rrp_lane_decide
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_stage) begin
-      res_data[RES_HANDLE_LSB +: 32] <= handle;
-      res_data[RES_MASK_LSB +: 64] <= mask;
-      res_data[RES_KIND_LSB +: 2] <= kind;
-      res_data[RES_CLASS_LSB +: 3] <= pcp;
-      res_data[RES_SRC_LSB +: 6] <= src_port;
-    end
+  logic clk_res_data;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_res_data (
+    .clk         (clk),
+    .enable      (result_stage),
+    .test_enable (scan_en),
+    .gated_clk   (clk_res_data)
+  );
+
+  always_ff @(posedge clk_res_data) begin
+    res_data[RES_HANDLE_LSB +: 32] <= handle;
+    res_data[RES_MASK_LSB +: 64] <= mask;
+    res_data[RES_KIND_LSB +: 2] <= kind;
+    res_data[RES_CLASS_LSB +: 3] <= pcp;
+    res_data[RES_SRC_LSB +: 6] <= src_port;
   end
 
   // LEARNING
   // res_valid marks L6, in which the compare registers hold the source lookup.
   logic       learn;
   logic [1:0] learn_kind;
+  logic       clk_lrn_data;
 
   assign learn = res_valid && learn_lookup && !(any_hit && hit_static);
 
@@ -144,16 +176,21 @@ module rrp_lane_decide
     end
   end
 
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_lrn_data (
+    .clk         (clk),
+    .enable      (learn),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lrn_data)
+  );
+
   // hit_way is 0 on a miss, as a new event needs
-  always_ff @(posedge clk) begin
-    if (learn) begin
-      lrn_data[LRN_KIND_LSB +: 2] <= learn_kind;
-      lrn_data[LRN_FID_LSB +: 8] <= fid;
-      lrn_data[LRN_MAC_LSB +: 48] <= sa;
-      lrn_data[LRN_PORT_LSB +: 6] <= src_port;
-      lrn_data[LRN_SET_LSB +: 8] <= sa_set;
-      lrn_data[LRN_WAY_LSB +: 4] <= 4'(hit_way);
-    end
+  always_ff @(posedge clk_lrn_data) begin
+    lrn_data[LRN_KIND_LSB +: 2] <= learn_kind;
+    lrn_data[LRN_FID_LSB +: 8] <= fid;
+    lrn_data[LRN_MAC_LSB +: 48] <= sa;
+    lrn_data[LRN_PORT_LSB +: 6] <= src_port;
+    lrn_data[LRN_SET_LSB +: 8] <= sa_set;
+    lrn_data[LRN_WAY_LSB +: 4] <= 4'(hit_way);
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module rrp_lane_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             init_done,
   input  logic             cfg_req_valid,
   input  logic             cfg_req_write,
@@ -16,12 +17,17 @@ module rrp_lane_regs (
   input  logic             count_flood,
   input  logic             count_learn,
   output logic             relay_enable,
+  // verilator lint_off MULTIDRIVEN
+  // each threshold and each half of the table data has a gated clock of its own
   output logic [7:0][15:0] thresholds,
+  // verilator lint_on MULTIDRIVEN
   output logic             table_request,
   output logic [1:0]       table_select,   // 0 VLAN, 1 flood, 2 station replica
   output logic             table_write,
   output logic [11:0]      table_index,
+  // verilator lint_off MULTIDRIVEN
   output logic [63:0]      table_data,
+  // verilator lint_on MULTIDRIVEN
   input  logic             table_done,
   input  logic [63:0]      table_read_data
 );
@@ -48,6 +54,7 @@ module rrp_lane_regs (
   logic        request_write;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
+  logic        clk_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,7 +64,15 @@ module rrp_lane_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every use of the request is qualified by request_valid, so it loads only on an arrival.
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_request (
+    .clk         (clk),
+    .enable      (cfg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
     request_write <= cfg_req_write;
     request_addr <= cfg_req_addr;
     request_wdata <= cfg_req_wdata;
@@ -69,14 +84,21 @@ module rrp_lane_regs (
 
   assign count_event = {count_learn, count_flood, count_hairpin, count_unicast, count_accepted};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counters <= '0;
-    end else begin
-      for (int index = 0; index < 5; index++) begin
-        if (count_event[index]) begin
-          counters[index] <= counters[index] + 32'd1;
-        end
+  for (genvar index = 0; index < 5; index++) begin : gen_counters
+    logic clk_counters;
+
+    rrp_clock_gate #(.BRANCH(1'b1)) u_gate_counters (
+      .clk         (clk),
+      .enable      (!rst_n || count_event[index]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_counters)
+    );
+
+    always_ff @(posedge clk_counters) begin
+      if (!rst_n) begin
+        counters[index] <= '0;
+      end else begin
+        counters[index] <= counters[index] + 32'd1;
       end
     end
   end
@@ -118,6 +140,7 @@ module rrp_lane_regs (
   logic command_start;
   logic request_error;
   logic respond;
+  logic response_next;
   logic register_write;
 
   assign command = request_write && (request_addr == ADDR_TBL_CMD);
@@ -125,49 +148,124 @@ module rrp_lane_regs (
   assign request_error = !init_done || !mapped || (command && command_bad);
   assign command_start = request_valid && command && !request_error;
   assign respond = request_valid && !command_start;
+  assign response_next = respond || table_done;
   assign register_write = request_valid && request_write && !request_error;
 
   // RESPONSE
+  // Data and error are zero whenever cfg_rsp_valid is low, so they load for a response and clear after it.
+  logic clk_response;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_rsp_valid <= 1'b0;
+    end else begin
+      cfg_rsp_valid <= response_next;
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_response (
+    .clk         (clk),
+    .enable      (!rst_n || response_next || cfg_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
+    if (!rst_n) begin
       cfg_rsp_error <= 1'b0;
       cfg_rsp_rdata <= '0;
     end else begin
-      cfg_rsp_valid <= respond || table_done;
       cfg_rsp_error <= respond && request_error;
       cfg_rsp_rdata <= (respond && !request_error && !request_write) ? read_value : '0;
     end
   end
 
   // CONTROL REGISTERS
+  logic threshold_write;
+  logic clk_table_index;
+
+  assign threshold_write = register_write && (request_addr[15:3] == ADDR_THRESH[15:3]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       relay_enable <= 1'b0;
-      thresholds <= '0;
-      table_index <= '0;
-    end else if (register_write) begin
-      if (request_addr == ADDR_CTRL) begin
-        relay_enable <= request_wdata[0];
-      end
-      if (request_addr[15:3] == ADDR_THRESH[15:3]) begin
-        thresholds[request_addr[2:0]] <= request_wdata[15:0];
-      end
-      if (request_addr == ADDR_TBL_INDEX) begin
-        table_index <= request_wdata[11:0];
+    end else if (register_write && (request_addr == ADDR_CTRL)) begin
+      relay_enable <= request_wdata[0];
+    end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : gen_thresholds
+    logic clk_thresholds;
+
+    rrp_clock_gate #(.BRANCH(1'b0)) u_gate_thresholds (
+      .clk         (clk),
+      .enable      (!rst_n || (threshold_write && (request_addr[2:0] == 3'(index)))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_thresholds)
+    );
+
+    always_ff @(posedge clk_thresholds) begin
+      if (!rst_n) begin
+        thresholds[index] <= '0;
+      end else begin
+        thresholds[index] <= request_wdata[15:0];
       end
     end
   end
 
-  // TABLE ACCESS
-  always_ff @(posedge clk) begin
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_table_index (
+    .clk         (clk),
+    .enable      (!rst_n || (register_write && (request_addr == ADDR_TBL_INDEX))),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_index)
+  );
+
+  always_ff @(posedge clk_table_index) begin
     if (!rst_n) begin
-      table_data <= '0;
-    end else if (table_done && !table_write) begin
-      table_data <= table_read_data;
-    end else if (register_write && (request_addr == ADDR_TBL_DATA_LO)) begin
+      table_index <= '0;
+    end else begin
+      table_index <= request_wdata[11:0];
+    end
+  end
+
+  // TABLE ACCESS
+  // The end of a table read loads both halves, and takes priority over a ring write to either.
+  logic table_read_end;
+  logic clk_table_data_lo;
+  logic clk_table_data_hi;
+
+  assign table_read_end = table_done && !table_write;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_table_data_lo (
+    .clk         (clk),
+    .enable      (!rst_n || table_read_end || (register_write && (request_addr == ADDR_TBL_DATA_LO))),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_data_lo)
+  );
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_table_data_hi (
+    .clk         (clk),
+    .enable      (!rst_n || table_read_end || (register_write && (request_addr == ADDR_TBL_DATA_HI))),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_data_hi)
+  );
+
+  always_ff @(posedge clk_table_data_lo) begin
+    if (!rst_n) begin
+      table_data[31:0] <= '0;
+    end else if (table_read_end) begin
+      table_data[31:0] <= table_read_data[31:0];
+    end else begin
       table_data[31:0] <= request_wdata;
-    end else if (register_write && (request_addr == ADDR_TBL_DATA_HI)) begin
+    end
+  end
+
+  always_ff @(posedge clk_table_data_hi) begin
+    if (!rst_n) begin
+      table_data[63:32] <= '0;
+    end else if (table_read_end) begin
+      table_data[63:32] <= table_read_data[63:32];
+    end else begin
       table_data[63:32] <= request_wdata;
     end
   end

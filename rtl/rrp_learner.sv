@@ -29,9 +29,9 @@ module rrp_learner
   output logic                cfg_rsp_error,
   output logic [31:0]         cfg_rsp_rdata,
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  // scan ports are stitched by the layout flow
   input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // test_mode steers nothing here, and the chains are stitched by the layout flow
   input  logic                test_mode,
   input  logic [3:0]          scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -72,13 +72,21 @@ module rrp_learner
   // reset ends. init_done rises in cycle 256, as in every lane.
   logic       clearing;
   logic [7:0] clear_addr;
+  logic       clk_clear;
 
-  always_ff @(posedge clk) begin
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_clear (
+    .clk         (clk),
+    .enable      (!reset_n || clearing),
+    .test_enable (scan_en),
+    .gated_clk   (clk_clear)
+  );
+
+  always_ff @(posedge clk_clear) begin
     if (!reset_n) begin
       clearing <= 1'b1;
       clear_addr <= '0;
       init_done <= 1'b0;
-    end else if (clearing) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'd255) begin
         clearing <= 1'b0;
@@ -121,6 +129,7 @@ module rrp_learner
   rrp_learner_regs u_regs (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .init_done            (init_done),
     .slot_start           (phase0),
     .cfg_req_valid        (cfg_req_valid),
@@ -167,6 +176,7 @@ module rrp_learner
   rrp_learner_intake u_intake (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .enable          (init_done),
     .lrn_valid       ({lrn3_valid, lrn2_valid, lrn1_valid, lrn0_valid}),
     .lrn_data        ({lrn3_data, lrn2_data, lrn1_data, lrn0_data}),
@@ -248,6 +258,7 @@ module rrp_learner
   rrp_learner_tokens u_tokens (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .slot_start   (phase0),
     .refill_slots (move_refill),
     .depth        (move_depth),
@@ -270,6 +281,7 @@ module rrp_learner
   rrp_learner_walker u_walker (
     .clk         (clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .sweep_due   (sweep_due),
     .sweep_start (sweep_start),
     .flush_start (flush_start),
@@ -302,6 +314,7 @@ module rrp_learner
   logic [STATION_ROWS-1:0]              row_hit;
   logic [STATION_ROWS-1:0]              row_hit_static;
   logic [STATION_ROWS-1:0]              row_hit_same_port;
+  logic                                 compare_load;
   logic [WAYS-1:0]                      way_change;
   logic [63:0]                          new_entry;
   logic [STATION_ROWS-1:0]              row_select;
@@ -319,6 +332,7 @@ module rrp_learner
   rrp_learner_pipeline u_pipeline (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .run                  (init_done),
     .phase0               (phase0),
     .phase1               (phase1),
@@ -368,6 +382,7 @@ module rrp_learner
     .row_hit              (row_hit),
     .row_hit_static       (row_hit_static),
     .row_hit_same_port    (row_hit_same_port),
+    .compare_load         (compare_load),
     .way_change           (way_change),
     .new_entry            (new_entry),
     .row_select           (row_select),
@@ -407,6 +422,7 @@ module rrp_learner
 
     rrp_learner_row u_row (
       .clk               (clk),
+      .scan_en           (scan_en),
       .key_fid           (key_fid),
       .key_mac           (key_mac),
       .key_port          (key_port),
@@ -419,6 +435,7 @@ module rrp_learner
       .row_hit           (row_hit[row]),
       .row_hit_static    (row_hit_static[row]),
       .row_hit_same_port (row_hit_same_port[row]),
+      .compare_load      (compare_load),
       .change            (way_change[2 * row +: 2]),
       .new_entry         (new_entry),
       .write             (row_write[row]),
@@ -486,11 +503,29 @@ module rrp_learner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replica_valid) begin
-      rpl_west_data <= replica_data;
-      rpl_east_data <= replica_data;
-    end
+  logic clk_rpl_west;
+  logic clk_rpl_east;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_rpl_west (
+    .clk         (clk),
+    .enable      (replica_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rpl_west)
+  );
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_rpl_east (
+    .clk         (clk),
+    .enable      (replica_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rpl_east)
+  );
+
+  always_ff @(posedge clk_rpl_west) begin
+    rpl_west_data <= replica_data;
+  end
+
+  always_ff @(posedge clk_rpl_east) begin
+    rpl_east_data <= replica_data;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module rrp_learner_intake
 (
   input  logic                             clk,
   input  logic                             reset_n,
+  input  logic                             scan_en,
   input  logic                             enable,
 
   input  logic [3:0]                       lrn_valid,
@@ -25,8 +26,12 @@ module rrp_learner_intake
   localparam int LANES = 4;
 
   // INPUT REGISTERS
+  // A lane's data register loads only with a valid event, because nothing
+  // reads it without in_valid.
   logic [LANES-1:0]               in_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [LANES-1:0][LRN_BITS-1:0] in_data;
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -36,14 +41,27 @@ module rrp_learner_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_data <= lrn_data;
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_input
+    logic clk_in_data;
+
+    rrp_clock_gate #(.BRANCH(1'b1)) u_gate_in_data (
+      .clk         (clk),
+      .enable      (lrn_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_in_data)
+    );
+
+    always_ff @(posedge clk_in_data) begin
+      in_data[lane] <= lrn_data[lane];
+    end
   end
 
   // HOLDING REGISTERS
   logic [LANES-1:0]               hold_valid;
   logic [LANES-1:0]               hold_refresh;
+  /* verilator lint_off MULTIDRIVEN */
   logic [LANES-1:0][LRN_BITS-1:0] hold_data;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [LANES-1:0] event_waiting;
   logic [LANES-1:0] refresh_waiting;
@@ -91,11 +109,18 @@ module rrp_learner_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (store_refresh[lane] || store_event[lane]) begin
-        hold_data[lane] <= in_data[lane];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_hold
+    logic clk_hold_data;
+
+    rrp_clock_gate #(.BRANCH(1'b1)) u_gate_hold_data (
+      .clk         (clk),
+      .enable      (store_refresh[lane] || store_event[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_hold_data)
+    );
+
+    always_ff @(posedge clk_hold_data) begin
+      hold_data[lane] <= in_data[lane];
     end
   end
 

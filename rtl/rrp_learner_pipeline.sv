@@ -6,6 +6,7 @@ module rrp_learner_pipeline
 ) (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               scan_en,
   input  logic                               run,
   input  logic                               phase0,
   input  logic                               phase1,
@@ -74,6 +75,7 @@ module rrp_learner_pipeline
   input  logic [STATION_ROWS-1:0]            row_hit,
   input  logic [STATION_ROWS-1:0]            row_hit_static,
   input  logic [STATION_ROWS-1:0]            row_hit_same_port,
+  output logic                               compare_load,
   output logic [WAYS-1:0]                    way_change,
   output logic [63:0]                        new_entry,
   output logic [STATION_ROWS-1:0]            row_select,
@@ -168,7 +170,16 @@ module rrp_learner_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_operation;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_operation (
+    .clk         (clk),
+    .enable      (take_event || take_table || take_walk),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operation)
+  );
+
+  always_ff @(posedge clk_operation) begin
     if (take_event) begin
       op_set <= head_data[LRN_SET_LSB +: 8];
       op_fid <= head_data[LRN_FID_LSB +: 8];
@@ -186,7 +197,7 @@ module rrp_learner_pipeline
       end else begin
         op_set <= table_set;
       end
-    end else if (take_walk) begin
+    end else begin
       op_set <= walk_set;
       op_row <= walk_row;
       op_sweep <= walk_sweep;
@@ -378,9 +389,12 @@ module rrp_learner_pipeline
   end
 
   // PHASE 1 REGISTERS
-  // Loaded every cycle and used in phase 2, when they hold what was read in
-  // phase 0. The age codes must be held here, because the refresh read at the
-  // end of phase 1 replaces the age macro's output.
+  // Loaded at the end of phase 1 of an operation and used in its phase 2
+  // alone, when they hold what was read in phase 0. The age codes must be held
+  // here, because the refresh read at the end of phase 1 replaces the age
+  // macro's output. The row units' compare flags load on the same condition.
+  // op_valid changes only at the end of phase 2 and a slot is three cycles,
+  // so every phase 2 with op_valid follows a load.
   logic [WAYS-1:0][1:0] code;
   logic [WAYS-1:0]      valid;
   logic [WAYS-1:0]      static_bit;
@@ -392,8 +406,18 @@ module rrp_learner_pipeline
   logic                 do_refresh;
   logic                 do_delete;
   logic [WAY_BITS-1:0]  next_pointer;
+  logic                 clk_phase1;
 
-  always_ff @(posedge clk) begin
+  assign compare_load = op_valid && phase1;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_phase1 (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_phase1)
+  );
+
+  always_ff @(posedge clk_phase1) begin
     code <= read_code;
     valid <= way_valid;
     static_bit <= way_static;
@@ -593,11 +617,18 @@ module rrp_learner_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refresh_take) begin
-      refresh_row <= refresh_set[7:1];
-      refresh_entry <= 32'b1 << {refresh_set[0], refresh_way};
-    end
+  logic clk_refresh;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_refresh (
+    .clk         (clk),
+    .enable      (refresh_take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_refresh)
+  );
+
+  always_ff @(posedge clk_refresh) begin
+    refresh_row <= refresh_set[7:1];
+    refresh_entry <= 32'b1 << {refresh_set[0], refresh_way};
   end
 
   // AGE MACRO PORTS

@@ -4,6 +4,7 @@ module rrp_learner_regs
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        init_done,
   input  logic        slot_start,
 
@@ -84,12 +85,19 @@ module rrp_learner_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_req_valid) begin
-      request_write <= cfg_req_write;
-      request_addr <= cfg_req_addr;
-      request_wdata <= cfg_req_wdata;
-    end
+  logic clk_request;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_request (
+    .clk         (clk),
+    .enable      (cfg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    request_write <= cfg_req_write;
+    request_addr <= cfg_req_addr;
+    request_wdata <= cfg_req_wdata;
   end
 
   // SETTINGS
@@ -131,39 +139,124 @@ module rrp_learner_regs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       aging_en <= 1'b0;
-      age_period <= '0;
-      move_refill <= 16'd1000;
       move_depth <= 4'd4;
-      table_index <= '0;
-      table_data_lo <= '0;
-      table_data_hi <= '0;
+    end else if (write_access) begin
+      case (request_addr)
+        ADDR_CTRL: aging_en <= request_wdata[0];
+        ADDR_MOVE_DEPTH: move_depth <= request_wdata[3:0];
+        default: ;
+      endcase
+    end
+  end
+
+  logic write_age_period;
+  logic write_move_refill;
+  logic write_table_index;
+  logic write_table_data_lo;
+  logic write_table_data_hi;
+
+  assign write_age_period = write_access && request_addr == ADDR_AGE_PERIOD;
+  assign write_move_refill = write_access && request_addr == ADDR_MOVE_REFILL;
+  assign write_table_index = write_access && request_addr == ADDR_TBL_INDEX;
+  assign write_table_data_lo = write_access && request_addr == ADDR_TBL_DATA_LO;
+  assign write_table_data_hi = write_access && request_addr == ADDR_TBL_DATA_HI;
+
+  logic clk_age_period;
+  logic clk_move_refill;
+  logic clk_table_index;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_age_period (
+    .clk         (clk),
+    .enable      (!reset_n || write_age_period),
+    .test_enable (scan_en),
+    .gated_clk   (clk_age_period)
+  );
+
+  always_ff @(posedge clk_age_period) begin
+    if (!reset_n) begin
+      age_period <= '0;
     end else begin
-      if (write_access) begin
-        case (request_addr)
-          ADDR_CTRL: aging_en <= request_wdata[0];
-          ADDR_AGE_PERIOD: age_period <= request_wdata;
-          ADDR_MOVE_REFILL: move_refill <= request_wdata[15:0];
-          ADDR_MOVE_DEPTH: move_depth <= request_wdata[3:0];
-          ADDR_TBL_INDEX: table_index <= request_wdata[11:0];
-          ADDR_TBL_DATA_LO: table_data_lo <= request_wdata;
-          ADDR_TBL_DATA_HI: table_data_hi <= request_wdata;
-          default: ;
-        endcase
-      end
-      if (table_done && table_command == CMD_READ_MASTER) begin
-        table_data_lo <= table_read_data[31:0];
-        table_data_hi <= table_read_data[63:32];
-      end
-      if (table_done && table_command == CMD_READ_AGE) begin
-        table_data_lo <= {30'b0, table_read_data[1:0]};
-      end
-      if (table_absent && request_wdata[1:0] == CMD_READ_MASTER) begin
-        table_data_lo <= '0;
-        table_data_hi <= '0;
-      end
-      if (table_absent && request_wdata[1:0] == CMD_READ_AGE) begin
-        table_data_lo <= '0;
-      end
+      age_period <= request_wdata;
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_move_refill (
+    .clk         (clk),
+    .enable      (!reset_n || write_move_refill),
+    .test_enable (scan_en),
+    .gated_clk   (clk_move_refill)
+  );
+
+  always_ff @(posedge clk_move_refill) begin
+    if (!reset_n) begin
+      move_refill <= 16'd1000;
+    end else begin
+      move_refill <= request_wdata[15:0];
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_table_index (
+    .clk         (clk),
+    .enable      (!reset_n || write_table_index),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_index)
+  );
+
+  always_ff @(posedge clk_table_index) begin
+    if (!reset_n) begin
+      table_index <= '0;
+    end else begin
+      table_index <= request_wdata[11:0];
+    end
+  end
+
+  // TABLE DATA
+  // Each half opens for a ring write to it and for the end of a table read
+  // that fills it. A read's result takes precedence over a write in the same
+  // cycle.
+  logic read_fills_lo;
+  logic read_fills_hi;
+  logic absent_clears_hi;
+  logic clk_table_data_lo;
+  logic clk_table_data_hi;
+
+  assign read_fills_lo = table_done && (table_command == CMD_READ_MASTER || table_command == CMD_READ_AGE);
+  assign read_fills_hi = table_done && table_command == CMD_READ_MASTER;
+  assign absent_clears_hi = table_absent && request_wdata[1:0] == CMD_READ_MASTER;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_table_data_lo (
+    .clk         (clk),
+    .enable      (!reset_n || write_table_data_lo || read_fills_lo || table_absent),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_data_lo)
+  );
+
+  always_ff @(posedge clk_table_data_lo) begin
+    if (!reset_n || table_absent) begin
+      table_data_lo <= '0;
+    end else if (table_done && table_command == CMD_READ_MASTER) begin
+      table_data_lo <= table_read_data[31:0];
+    end else if (table_done && table_command == CMD_READ_AGE) begin
+      table_data_lo <= {30'b0, table_read_data[1:0]};
+    end else begin
+      table_data_lo <= request_wdata;
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_table_data_hi (
+    .clk         (clk),
+    .enable      (!reset_n || write_table_data_hi || read_fills_hi || absent_clears_hi),
+    .test_enable (scan_en),
+    .gated_clk   (clk_table_data_hi)
+  );
+
+  always_ff @(posedge clk_table_data_hi) begin
+    if (!reset_n || absent_clears_hi) begin
+      table_data_hi <= '0;
+    end else if (read_fills_hi) begin
+      table_data_hi <= table_read_data[63:32];
+    end else begin
+      table_data_hi <= request_wdata;
     end
   end
 
@@ -198,12 +291,19 @@ module rrp_learner_regs
   // FLUSH AND TABLE REQUESTS
   assign flush_start = flush_write && !flush_busy && request_wdata[1:0] != 2'd0;
 
-  always_ff @(posedge clk) begin
-    if (flush_start) begin
-      flush_kind <= request_wdata[1:0];
-      flush_port <= request_wdata[13:8];
-      flush_fid <= request_wdata[23:16];
-    end
+  logic clk_flush;
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_flush (
+    .clk         (clk),
+    .enable      (flush_start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_flush)
+  );
+
+  always_ff @(posedge clk_flush) begin
+    flush_kind <= request_wdata[1:0];
+    flush_port <= request_wdata[13:8];
+    flush_fid <= request_wdata[23:16];
   end
 
   always_ff @(posedge clk) begin
@@ -236,49 +336,129 @@ module rrp_learner_regs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cfg_rsp_valid <= 1'b0;
-      cfg_rsp_error <= 1'b0;
-      cfg_rsp_rdata <= '0;
     end else begin
       cfg_rsp_valid <= respond_now || table_done;
-      if (respond_now) begin
-        cfg_rsp_error <= error_now;
-        cfg_rsp_rdata <= (read_access && mapped) ? read_value : '0;
-      end else if (table_done) begin
-        // A static add that finds every way static ends with the set-full count in its own cycle.
-        cfg_rsp_error <= count_set_full;
-        cfg_rsp_rdata <= '0;
-      end
+    end
+  end
+
+  logic clk_response;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_response (
+    .clk         (clk),
+    .enable      (!reset_n || respond_now || table_done),
+    .test_enable (scan_en),
+    .gated_clk   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
+    if (!reset_n) begin
+      cfg_rsp_error <= 1'b0;
+      cfg_rsp_rdata <= '0;
+    end else if (respond_now) begin
+      cfg_rsp_error <= error_now;
+      cfg_rsp_rdata <= (read_access && mapped) ? read_value : '0;
+    end else begin
+      // A static add that finds every way static ends with the set-full count in its own cycle.
+      cfg_rsp_error <= count_set_full;
+      cfg_rsp_rdata <= '0;
     end
   end
 
   // COUNTERS
-  always_ff @(posedge clk) begin
+  logic clk_count_events;
+  logic clk_count_dropped;
+  logic clk_count_move_limited;
+  logic clk_count_set_full;
+  logic clk_count_aged;
+  logic clk_count_static_blocked;
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_count_events (
+    .clk         (clk),
+    .enable      (!reset_n || count_event),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count_events)
+  );
+
+  always_ff @(posedge clk_count_events) begin
     if (!reset_n) begin
       count_events_value <= '0;
+    end else begin
+      count_events_value <= count_events_value + 32'd1;
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_count_dropped (
+    .clk         (clk),
+    .enable      (!reset_n || count_dropped != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count_dropped)
+  );
+
+  always_ff @(posedge clk_count_dropped) begin
+    if (!reset_n) begin
       count_dropped_value <= '0;
+    end else begin
+      count_dropped_value <= count_dropped_value + {29'b0, count_dropped};
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_count_move_limited (
+    .clk         (clk),
+    .enable      (!reset_n || count_move_limited),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count_move_limited)
+  );
+
+  always_ff @(posedge clk_count_move_limited) begin
+    if (!reset_n) begin
       count_move_limited_value <= '0;
+    end else begin
+      count_move_limited_value <= count_move_limited_value + 32'd1;
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_count_set_full (
+    .clk         (clk),
+    .enable      (!reset_n || count_set_full),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count_set_full)
+  );
+
+  always_ff @(posedge clk_count_set_full) begin
+    if (!reset_n) begin
       count_set_full_value <= '0;
+    end else begin
+      count_set_full_value <= count_set_full_value + 32'd1;
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_count_aged (
+    .clk         (clk),
+    .enable      (!reset_n || count_aged != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count_aged)
+  );
+
+  always_ff @(posedge clk_count_aged) begin
+    if (!reset_n) begin
       count_aged_value <= '0;
+    end else begin
+      count_aged_value <= count_aged_value + {30'b0, count_aged};
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_count_static_blocked (
+    .clk         (clk),
+    .enable      (!reset_n || count_static_blocked),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count_static_blocked)
+  );
+
+  always_ff @(posedge clk_count_static_blocked) begin
+    if (!reset_n) begin
       count_static_blocked_value <= '0;
     end else begin
-      if (count_event) begin
-        count_events_value <= count_events_value + 32'd1;
-      end
-      if (count_dropped != 3'd0) begin
-        count_dropped_value <= count_dropped_value + {29'b0, count_dropped};
-      end
-      if (count_move_limited) begin
-        count_move_limited_value <= count_move_limited_value + 32'd1;
-      end
-      if (count_set_full) begin
-        count_set_full_value <= count_set_full_value + 32'd1;
-      end
-      if (count_aged != 2'd0) begin
-        count_aged_value <= count_aged_value + {30'b0, count_aged};
-      end
-      if (count_static_blocked) begin
-        count_static_blocked_value <= count_static_blocked_value + 32'd1;
-      end
+      count_static_blocked_value <= count_static_blocked_value + 32'd1;
     end
   end
 
@@ -288,18 +468,38 @@ module rrp_learner_regs
   // The compare is registered, so a sweep falls due one cycle late.
   logic [31:0] age_timer;
   logic        age_elapsed;
+  logic        clk_age_timer;
 
   assign sweep_due = aging_en && age_elapsed;
 
   always_ff @(posedge clk) begin
     if (!reset_n || !aging_en || sweep_start) begin
-      age_timer <= '0;
       age_elapsed <= 1'b0;
     end else begin
       age_elapsed <= age_timer >= age_period;
-      if (slot_start && !age_elapsed) begin
-        age_timer <= age_timer + 32'd1;
-      end
+    end
+  end
+
+  // With aging off the timer holds zero, so it needs clearing only in the
+  // cycle after the CTRL write that turns aging off. cfg_rsp_valid marks that
+  // cycle, because a register write is answered in the next one.
+  logic timer_load;
+
+  assign timer_load = !reset_n || sweep_start || (!aging_en && cfg_rsp_valid)
+                      || (aging_en && slot_start && !age_elapsed);
+
+  rrp_clock_gate #(.BRANCH(1'b1)) u_gate_age_timer (
+    .clk         (clk),
+    .enable      (timer_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_age_timer)
+  );
+
+  always_ff @(posedge clk_age_timer) begin
+    if (!reset_n || !aging_en || sweep_start) begin
+      age_timer <= '0;
+    end else begin
+      age_timer <= age_timer + 32'd1;
     end
   end
 

@@ -3,6 +3,7 @@ module rrp_learner_row
   import rrp_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
 
   // key of the operation
   input  logic [7:0]   key_fid,
@@ -19,6 +20,7 @@ module rrp_learner_row
   output logic         row_hit,
   output logic         row_hit_static,
   output logic         row_hit_same_port,
+  input  logic         compare_load,   // end of phase 1 of an operation
 
   // phase 2 write
   input  logic [1:0]   change,
@@ -59,9 +61,18 @@ module rrp_learner_row
   assign row_hit_same_port = |(key_equal & port_equal);
 
   // REGISTERED COMPARE
-  // The flops load every cycle. The pipeline uses them in phase 2 only, when
-  // they hold the compare of the row read in phase 0.
-  always_ff @(posedge clk) begin
+  // The flops take the compare of the row read in phase 0 at the end of
+  // phase 1, and the pipeline uses them in phase 2 only.
+  logic clk_flags;
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_flags (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_flags)
+  );
+
+  always_ff @(posedge clk_flags) begin
     for (int way = 0; way < 2; way++) begin
       match[way] <= key_equal[way];
       same_port[way] <= port_equal[way];

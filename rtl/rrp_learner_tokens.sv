@@ -2,6 +2,7 @@
 module rrp_learner_tokens (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        slot_start,
   input  logic [15:0] refill_slots,
   input  logic [3:0]  depth,
@@ -13,9 +14,13 @@ module rrp_learner_tokens (
 );
 
   localparam int BUCKETS = 64;
+  localparam int GROUPS = 4;                    // buckets share a clock gate in groups of 16
+  localparam int GROUP_BUCKETS = BUCKETS / GROUPS;
   localparam logic [3:0] START_TOKENS = 4'd4;   // reset value of MOVE_DEPTH
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [BUCKETS-1:0][3:0] tokens;
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0]             refill_count;
   logic                    refill;
 
@@ -23,38 +28,57 @@ module rrp_learner_tokens (
   // A refill interval of 0 or 1 refills in every slot. The buckets gain
   // their token in the cycle after the slot start.
   logic refill_due;
+  logic clk_refill_count;
 
   assign refill_due = slot_start && (refill_count + 16'd1 >= refill_slots);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      refill_count <= '0;
       refill <= 1'b0;
     end else begin
       refill <= refill_due;
-      if (refill_due) begin
-        refill_count <= '0;
-      end else if (slot_start) begin
-        refill_count <= refill_count + 16'd1;
-      end
+    end
+  end
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_refill_count (
+    .clk         (clk),
+    .enable      (!reset_n || slot_start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_refill_count)
+  );
+
+  always_ff @(posedge clk_refill_count) begin
+    if (!reset_n || refill_due) begin
+      refill_count <= '0;
+    end else begin
+      refill_count <= refill_count + 16'd1;
     end
   end
 
   // BUCKETS
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tokens <= {BUCKETS{START_TOKENS}};
-    end else begin
-      for (int port = 0; port < BUCKETS; port++) begin
-        if (take && take_port == 6'(port)) begin
-          if (refill && tokens[port] < depth) begin
-            tokens[port] <= tokens[port];
-          end else if (tokens[port] != 4'd0) begin
-            tokens[port] <= tokens[port] - 4'd1;
-          end
-        end else if (refill && tokens[port] < depth) begin
-          tokens[port] <= tokens[port] + 4'd1;
+  logic [GROUPS-1:0] clk_tokens;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    rrp_clock_gate #(.BRANCH(1'b1)) u_gate_tokens (
+      .clk         (clk),
+      .enable      (!reset_n || refill || (take && take_port[5:4] == 2'(group))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_tokens[group])
+    );
+  end
+
+  for (genvar port = 0; port < BUCKETS; port++) begin : gen_bucket
+    always_ff @(posedge clk_tokens[port / GROUP_BUCKETS]) begin
+      if (!reset_n) begin
+        tokens[port] <= START_TOKENS;
+      end else if (take && take_port == 6'(port)) begin
+        if (refill && tokens[port] < depth) begin
+          tokens[port] <= tokens[port];
+        end else if (tokens[port] != 4'd0) begin
+          tokens[port] <= tokens[port] - 4'd1;
         end
+      end else if (refill && tokens[port] < depth) begin
+        tokens[port] <= tokens[port] + 4'd1;
       end
     end
   end

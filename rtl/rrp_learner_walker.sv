@@ -4,6 +4,7 @@ module rrp_learner_walker
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   input  logic                sweep_due,
   output logic                sweep_start,
@@ -44,8 +45,6 @@ module rrp_learner_walker
       active <= 1'b0;
       sweeping <= 1'b0;
       flush_pending <= 1'b0;
-      step_set <= '0;
-      step_row <= '0;
     end else begin
       if (flush_start) begin
         flush_pending <= 1'b1;
@@ -56,19 +55,31 @@ module rrp_learner_walker
       if (start_flush || sweep_start) begin
         active <= 1'b1;
         sweeping <= sweep_start;
-        step_set <= '0;
-        step_row <= '0;
-      end else if (step_take) begin
-        if (last_step) begin
-          active <= 1'b0;
-        end
-        if (step_row == LAST_ROW) begin
-          step_row <= '0;
-          step_set <= step_set + 8'd1;
-        end else begin
-          step_row <= step_row + 1'b1;
-        end
+      end else if (step_take && last_step) begin
+        active <= 1'b0;
       end
+    end
+  end
+
+  // WALK POSITION
+  logic clk_step;
+
+  rrp_clock_gate #(.BRANCH(1'b0)) u_gate_step (
+    .clk         (clk),
+    .enable      (!reset_n || start_flush || sweep_start || step_take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_step)
+  );
+
+  always_ff @(posedge clk_step) begin
+    if (!reset_n || start_flush || sweep_start) begin
+      step_set <= '0;
+      step_row <= '0;
+    end else if (step_row == LAST_ROW) begin
+      step_row <= '0;
+      step_set <= step_set + 8'd1;
+    end else begin
+      step_row <= step_row + 1'b1;
     end
   end
 

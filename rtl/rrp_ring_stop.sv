@@ -19,7 +19,8 @@ module rrp_ring_stop #(
   output logic [31:0] cfg_req_wdata,
   input  logic        cfg_rsp_valid,
   input  logic        cfg_rsp_error,
-  input  logic [31:0] cfg_rsp_rdata
+  input  logic [31:0] cfg_rsp_rdata,
+  input  logic        scan_en
 );
 
   logic        request;
@@ -49,7 +50,8 @@ module rrp_ring_stop #(
     .request_wdata  (request_wdata),
     .acknowledge    (acknowledge_ring),
     .response_error (response_error),
-    .response_rdata (response_rdata)
+    .response_rdata (response_rdata),
+    .scan_en        (scan_en)
   );
 
   // HANDSHAKE SYNCHRONIZERS
@@ -84,7 +86,8 @@ module rrp_ring_stop #(
     .cfg_req_wdata  (cfg_req_wdata),
     .cfg_rsp_valid  (cfg_rsp_valid),
     .cfg_rsp_error  (cfg_rsp_error),
-    .cfg_rsp_rdata  (cfg_rsp_rdata)
+    .cfg_rsp_rdata  (cfg_rsp_rdata),
+    .scan_en        (scan_en)
   );
 
 endmodule

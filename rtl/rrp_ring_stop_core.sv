@@ -17,7 +17,8 @@ module rrp_ring_stop_core (
   output logic [31:0] cfg_req_wdata,
   input  logic        cfg_rsp_valid,
   input  logic        cfg_rsp_error,
-  input  logic [31:0] cfg_rsp_rdata
+  input  logic [31:0] cfg_rsp_rdata,
+  input  logic        scan_en
 );
 
   logic start;
@@ -59,20 +60,38 @@ module rrp_ring_stop_core (
   end
 
   // PARTITION REQUEST
-  always_ff @(posedge clk) begin
-    if (start) begin
-      cfg_req_write <= request_write;
-      cfg_req_addr <= request_addr;
-      cfg_req_wdata <= request_wdata;
-    end
+  logic clk_cfg_req;
+
+  rrp_clock_gate #(
+    .BRANCH (1'b1)
+  ) u_gate_cfg_req (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cfg_req)
+  );
+
+  always_ff @(posedge clk_cfg_req) begin
+    cfg_req_write <= request_write;
+    cfg_req_addr <= request_addr;
+    cfg_req_wdata <= request_wdata;
   end
 
   // PARTITION RESPONSE
-  always_ff @(posedge clk) begin
-    if (cfg_rsp_valid) begin
-      response_error <= cfg_rsp_error;
-      response_rdata <= cfg_rsp_rdata;
-    end
+  logic clk_response;
+
+  rrp_clock_gate #(
+    .BRANCH (1'b1)
+  ) u_gate_response (
+    .clk         (clk),
+    .enable      (cfg_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_response)
+  );
+
+  always_ff @(posedge clk_response) begin
+    response_error <= cfg_rsp_error;
+    response_rdata <= cfg_rsp_rdata;
   end
 
 endmodule

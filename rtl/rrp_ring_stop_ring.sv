@@ -17,7 +17,8 @@ module rrp_ring_stop_ring
   output logic [31:0] request_wdata,
   input  logic        acknowledge,      // synchronized to ring_clk
   input  logic        response_error,   // held by the core side
-  input  logic [31:0] response_rdata
+  input  logic [31:0] response_rdata,
+  input  logic        scan_en
 );
 
   typedef enum logic [1:0] {
@@ -85,13 +86,22 @@ module rrp_ring_stop_ring
   end
 
   // HELD REQUEST
-  always_ff @(posedge ring_clk) begin
-    if (take) begin
-      request_write <= in_data[FLIT_WRITE_BIT];
-      request_addr <= in_data[FLIT_ADDR_LSB +: 16];
-      request_wdata <= in_data[FLIT_DATA_LSB +: 32];
-      request_tag <= in_data[FLIT_TAG_LSB +: 8];
-    end
+  logic clk_held_request;
+
+  rrp_clock_gate #(
+    .BRANCH (1'b1)
+  ) u_gate_held_request (
+    .clk         (ring_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_held_request)
+  );
+
+  always_ff @(posedge clk_held_request) begin
+    request_write <= in_data[FLIT_WRITE_BIT];
+    request_addr <= in_data[FLIT_ADDR_LSB +: 16];
+    request_wdata <= in_data[FLIT_DATA_LSB +: 32];
+    request_tag <= in_data[FLIT_TAG_LSB +: 8];
   end
 
   // OUTGOING FLIT

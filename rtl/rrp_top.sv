@@ -94,7 +94,8 @@ module rrp_top
     .dsc_data       ({dsc3_data, dsc2_data, dsc1_data, dsc0_data}),
     .dsc_ready      (dsc_ready),
     .lane_dsc_valid (lane_dsc_valid),
-    .lane_dsc_data  (lane_dsc_data)
+    .lane_dsc_data  (lane_dsc_data),
+    .scan_en        (scan_en)
   );
 
   assign dsc0_ready = dsc_ready[0];
@@ -139,7 +140,8 @@ module rrp_top
     .res0_valid     (res0_valid),
     .res0_data      (res0_data),
     .res1_valid     (res1_valid),
-    .res1_data      (res1_data)
+    .res1_data      (res1_data),
+    .scan_en        (scan_en)
   );
 
   rrp_top_qd u_qd (
@@ -151,7 +153,8 @@ module rrp_top
     .qd_depth      (qd_depth),
     .lane_qd_valid (lane_qd_valid),
     .lane_qd_class (lane_qd_class),
-    .lane_qd_depth (lane_qd_depth)
+    .lane_qd_depth (lane_qd_depth),
+    .scan_en       (scan_en)
   );
 
   // RING STOPS
@@ -195,7 +198,8 @@ module rrp_top
     .cfg_req_wdata   (cfg_req_wdata[0]),
     .cfg_rsp_valid   (cfg_rsp_valid[0]),
     .cfg_rsp_error   (cfg_rsp_error[0]),
-    .cfg_rsp_rdata   (cfg_rsp_rdata[0])
+    .cfg_rsp_rdata   (cfg_rsp_rdata[0]),
+    .scan_en         (scan_en)
   );
 
   rrp_ring_stop #(
@@ -218,7 +222,8 @@ module rrp_top
     .cfg_req_wdata   (cfg_req_wdata[1]),
     .cfg_rsp_valid   (cfg_rsp_valid[1]),
     .cfg_rsp_error   (cfg_rsp_error[1]),
-    .cfg_rsp_rdata   (cfg_rsp_rdata[1])
+    .cfg_rsp_rdata   (cfg_rsp_rdata[1]),
+    .scan_en         (scan_en)
   );
 
   rrp_ring_stop #(
@@ -241,7 +246,8 @@ module rrp_top
     .cfg_req_wdata   (cfg_req_wdata[4]),
     .cfg_rsp_valid   (cfg_rsp_valid[4]),
     .cfg_rsp_error   (cfg_rsp_error[4]),
-    .cfg_rsp_rdata   (cfg_rsp_rdata[4])
+    .cfg_rsp_rdata   (cfg_rsp_rdata[4]),
+    .scan_en         (scan_en)
   );
 
   rrp_ring_stop #(
@@ -264,7 +270,8 @@ module rrp_top
     .cfg_req_wdata   (cfg_req_wdata[2]),
     .cfg_rsp_valid   (cfg_rsp_valid[2]),
     .cfg_rsp_error   (cfg_rsp_error[2]),
-    .cfg_rsp_rdata   (cfg_rsp_rdata[2])
+    .cfg_rsp_rdata   (cfg_rsp_rdata[2]),
+    .scan_en         (scan_en)
   );
 
   rrp_ring_stop #(
@@ -287,7 +294,8 @@ module rrp_top
     .cfg_req_wdata   (cfg_req_wdata[3]),
     .cfg_rsp_valid   (cfg_rsp_valid[3]),
     .cfg_rsp_error   (cfg_rsp_error[3]),
-    .cfg_rsp_rdata   (cfg_rsp_rdata[3])
+    .cfg_rsp_rdata   (cfg_rsp_rdata[3]),
+    .scan_en         (scan_en)
   );
 
   rrp_ring_stop #(
@@ -310,7 +318,8 @@ module rrp_top
     .cfg_req_wdata   (cfg_req_wdata[5]),
     .cfg_rsp_valid   (cfg_rsp_valid[5]),
     .cfg_rsp_error   (cfg_rsp_error[5]),
-    .cfg_rsp_rdata   (cfg_rsp_rdata[5])
+    .cfg_rsp_rdata   (cfg_rsp_rdata[5]),
+    .scan_en         (scan_en)
   );
 
   // TOP REGISTERS
@@ -325,7 +334,8 @@ module rrp_top
     .cfg_rsp_rdata (cfg_rsp_rdata[5]),
     .init_done_reg (init_done_reg),
     .res0_valid    (res0_valid),
-    .res1_valid    (res1_valid)
+    .res1_valid    (res1_valid),
+    .scan_en       (scan_en)
   );
 
   // LEARN STREAMS AND REPLICA WRITES

@@ -9,12 +9,17 @@ module rrp_top_merge
   output logic                     res0_valid,
   output logic [RES_BITS-1:0]      res0_data,
   output logic                     res1_valid,
-  output logic [RES_BITS-1:0]      res1_data
+  output logic [RES_BITS-1:0]      res1_data,
+  input  logic                     scan_en
 );
 
   // MERGE INPUT REGISTER
   logic [3:0]               entry_valid;
+  // each lane's slice has a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][RES_BITS-1:0] entry_data;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [3:0]               clk_entry_data;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -24,15 +29,29 @@ module rrp_top_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_data <= lane_res_data;
+  // Each entry loads only with a result, because nothing reads it while entry_valid is low.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_entry
+    rrp_clock_gate #(
+      .BRANCH (1'b1)
+    ) u_gate_entry_data (
+      .clk         (clk),
+      .enable      (lane_res_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry_data[lane])
+    );
+
+    always_ff @(posedge clk_entry_data[lane]) begin
+      entry_data[lane] <= lane_res_data[lane];
+    end
   end
 
   // HEAD OF EACH LANE
   // Lanes 0 and 1 always find a free slot, so only lanes 2 and 3 hold a waiting result,
   // and a held result is older than the lane's input register.
   logic [3:2]               held_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:2][RES_BITS-1:0] held_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]               head_valid;
   logic [3:0][RES_BITS-1:0] head_data;
 
@@ -78,11 +97,29 @@ module rrp_top_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The buffer loads only from a valid entry and never while it holds, because nothing
+  // reads it while held_valid is low.
+  logic [3:2] held_load;
+  logic [3:2] clk_held_data;
+
+  always_comb begin
     for (int lane = 2; lane < 4; lane++) begin
-      if (!(held_valid[lane] && !leaving[lane])) begin
-        held_data[lane] <= entry_data[lane];
-      end
+      held_load[lane] = entry_valid[lane] && !(held_valid[lane] && !leaving[lane]);
+    end
+  end
+
+  for (genvar lane = 2; lane < 4; lane++) begin : g_held
+    rrp_clock_gate #(
+      .BRANCH (1'b1)
+    ) u_gate_held_data (
+      .clk         (clk),
+      .enable      (held_load[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_held_data[lane])
+    );
+
+    always_ff @(posedge clk_held_data[lane]) begin
+      held_data[lane] <= entry_data[lane];
     end
   end
 

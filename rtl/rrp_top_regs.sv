@@ -10,7 +10,8 @@ module rrp_top_regs (
   output logic [31:0] cfg_rsp_rdata,
   input  logic [4:0]  init_done_reg,
   input  logic        res0_valid,
-  input  logic        res1_valid
+  input  logic        res1_valid,
+  input  logic        scan_en
 );
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -23,18 +24,35 @@ module rrp_top_regs (
   // The result valids come from the east column and are registered here first, so that
   // the wire does not add to the carry chain.
   logic [1:0]       count_step;
+  // each slot's counter has a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][31:0] count;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0]       clk_count;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       count_step <= '0;
-      count <= '0;
     end else begin
       count_step <= {res1_valid, res0_valid};
-      for (int slot = 0; slot < 2; slot++) begin
-        if (count_step[slot]) begin
-          count[slot] <= count[slot] + 32'd1;
-        end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_count
+    rrp_clock_gate #(
+      .BRANCH (1'b1)
+    ) u_gate_count (
+      .clk         (clk),
+      .enable      (count_step[slot] || !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_count[slot])
+    );
+
+    always_ff @(posedge clk_count[slot]) begin
+      if (!core_rst_n) begin
+        count[slot] <= '0;
+      end else begin
+        count[slot] <= count[slot] + 32'd1;
       end
     end
   end
@@ -65,11 +83,20 @@ module rrp_top_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_req_valid) begin
-      cfg_rsp_error <= !decoded;
-      cfg_rsp_rdata <= (cfg_req_write || !decoded) ? 32'd0 : read_data;
-    end
+  logic clk_cfg_rsp;
+
+  rrp_clock_gate #(
+    .BRANCH (1'b1)
+  ) u_gate_cfg_rsp (
+    .clk         (clk),
+    .enable      (cfg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cfg_rsp)
+  );
+
+  always_ff @(posedge clk_cfg_rsp) begin
+    cfg_rsp_error <= !decoded;
+    cfg_rsp_rdata <= (cfg_req_write || !decoded) ? 32'd0 : read_data;
   end
 
 endmodule

@@ -11,7 +11,11 @@ module rrp_top_west
   input  logic [3:0][DSC_BITS-1:0] dsc_data,
   output logic [3:0]               dsc_ready,
   output logic [3:0]               lane_dsc_valid,
-  output logic [3:0][DSC_BITS-1:0] lane_dsc_data
+  // each lane's slice has a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
+  output logic [3:0][DSC_BITS-1:0] lane_dsc_data,
+  /* verilator lint_on MULTIDRIVEN */
+  input  logic                     scan_en
 );
 
   logic [3:0] transfer;
@@ -39,9 +43,23 @@ module rrp_top_west
   end
 
   // DESCRIPTORS
-  // The lane reads dsc_data only with dsc_valid, so the register loads in every cycle.
-  always_ff @(posedge clk) begin
-    lane_dsc_data <= dsc_data;
+  // The lane reads dsc_data only with dsc_valid, so each lane's register loads only on
+  // its transfer.
+  logic [3:0] clk_lane_dsc_data;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    rrp_clock_gate #(
+      .BRANCH (1'b1)
+    ) u_gate_lane_dsc_data (
+      .clk         (clk),
+      .enable      (transfer[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_lane_dsc_data[lane])
+    );
+
+    always_ff @(posedge clk_lane_dsc_data[lane]) begin
+      lane_dsc_data[lane] <= dsc_data[lane];
+    end
   end
 
 endmodule
