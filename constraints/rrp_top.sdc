@@ -34,7 +34,13 @@ set_timing_derate -late 1.05 -net_delay
 
 # SCAN CONTROLS
 # Scan enable and test mode come from the south pins: both 0 in func mode, 1 in shift mode.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+
+# The layout flow leaves scan_en free in shift mode. The timer passes no edge through a clock gate
+# whose test enable is held at 1, so the gated flops and their scan inputs would go untimed there.
+if {$mode eq "func" || ![info exists ::flow_scan_enable_free]} {
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -24,7 +24,9 @@ proc load_corners_stage {stage} {
 
 # MODES
 # The constraints pick their mode from SIGNOFF_MODE. Shift mode holds
-# scan_en and test_mode at 1, so the chains get hold repair there.
+# test_mode at 1 and leaves scan_en free, so that the chains and the
+# flops behind clock gates get hold repair there.
+set ::flow_scan_enable_free 1
 set scenes_defined 0
 
 proc read_modes {tree_built} {
@@ -42,6 +44,24 @@ proc read_modes {tree_built} {
   set scenes_defined 1
   set ::SIGNOFF_MODE func
   set_mode func
+}
+
+# Each mode must clock every register (untimed_registers).
+proc require_timed_registers {report} {
+  set sink [open $report w]
+  set failed {}
+  foreach mode {func shift} {
+    set_mode $mode
+    if {![report_untimed_registers $sink $mode]} {
+      lappend failed $mode
+    }
+  }
+  set_mode func
+  close $sink
+  puts [exec cat $report]
+  if {[llength $failed] > 0} {
+    error "registers without a clock in mode $failed, see $report"
+  }
 }
 
 # WIRES

@@ -24,6 +24,36 @@ foreach scene {func_slow func_fast} {
 }
 puts [format "insertion delay at the slow corner: %.1f ps, target %s ps" [dict get $insertion func_slow] $insertion_target]
 
+# GATED BRANCHES
+# The builder balances the branches behind the gates against the rest of
+# the tree, and each group's mean must land within gate_offset_limit of the
+# partition's mean at both corners.
+proc gate_offsets {sink} {
+  set arrivals [::clock_arrival::sinks clk]
+  set groups [dict create]
+  dict for {pin latency} [dict get $arrivals func_slow] {
+    dict lappend groups [clock_group $pin] $pin
+  }
+  set worst 0
+  dict for {scene pins} $arrivals {
+    set mean [::clock_arrival::mean $pins]
+    dict for {group members} $groups {
+      set sum 0.0
+      foreach pin $members {
+        set sum [expr {$sum + [dict get $pins $pin]}]
+      }
+      set offset [expr {$sum / [llength $members] - $mean}]
+      puts $sink [format "group %s %s registers %d offset %.1f ps" $group $scene [llength $members] $offset]
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  puts $sink [format "gates %d worst group offset %.1f ps" [expr {[dict size $groups] - [dict exists $groups free]}] $worst]
+  return $worst
+}
+
+set gate_worst [gate_offsets $sink]
+puts [format "worst gated group offset: %.1f ps" $gate_worst]
+
 # SRAM CLOCK PINS
 # The builder takes the macros' clock pins as sinks of the register tree,
 # each on a leaf buffer of its own because the pin loads as much as a full
@@ -50,9 +80,13 @@ if {$macro_pins == 0} {
   error "no macro clock pin on the tree"
 }
 close $sink
+if {$gate_worst > $gate_offset_limit} {
+  error [format "a gated group's mean lies %.1f ps off the partition's, see %s" $gate_worst $clock_report]
+}
 write_stage_report cts_tree
 
 # REPAIR
+require_timed_registers $results/reports/cts_timed_registers.rpt
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -43,6 +43,8 @@ estimate_parasitics -global_routing
 write_stage_report global_route_first
 
 # REPAIR
+require_timed_registers $results/reports/global_route_timed_registers.rpt
+
 # The extracted wires of sign-off run slower than these estimates, so slew
 # and load are repaired with a margin.
 repair_design -slew_margin 25 -cap_margin 20

@@ -5,6 +5,9 @@ if {$::env(FLOW_LEVEL) eq "top"} {
   source $flow_dir/setup.tcl
 }
 
+# The views carry the sign-off modes, which hold scan_en in shift mode.
+unset -nocomplain ::flow_scan_enable_free
+
 set step $::env(HANDOFF_STEP)
 set views $::env(HANDOFF_VIEWS)
 set work $::env(FLOW_RESULTS)

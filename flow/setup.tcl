@@ -109,6 +109,51 @@ proc require_constrained {report} {
   }
 }
 
+# A gate whose enable or test enable is held at 1 passes no edge in the
+# timer, and its flops then get no repair. Returns 0 when a register of
+# the mode in force has no clock.
+proc report_untimed_registers {sink mode} {
+  set registers [dict create]
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 0
+  }
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -edge_triggered -cells -clock $clock] {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set untimed [lsort [dict keys [dict filter $registers value 0]]]
+  puts $sink [format "%s registers %d clocked %d untimed %d" $mode [dict size $registers] \
+    [expr {[dict size $registers] - [llength $untimed]}] [llength $untimed]]
+  foreach name [lrange $untimed 0 19] {
+    puts $sink "  untimed $name"
+  }
+  return [expr {[dict size $registers] > 0 && [llength $untimed] == 0}]
+}
+
+# The clock gate above a register's clock pin, through the tree's buffers,
+# or free for a register on the ungated tree.
+proc clock_group {pin} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $pin]]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      error "clock pin [get_full_name $pin] is driven through $master"
+    }
+    set iterm [$inst findITerm A]
+  }
+  error "clock pin [get_full_name $pin] lies over 64 cells deep"
+}
+
 proc require_supplies {} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

@@ -1,5 +1,8 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] setup.tcl]
 
+# The flow leaves scan_en free in shift mode, so that the flops behind clock gates are timed there.
+set ::flow_scan_enable_free 1
+
 # PARTITION VIEWS
 # The partitions enter as abstracts, one LEF and one timing view each, which the kit's libraries
 # are read ahead of.
