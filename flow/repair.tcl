@@ -33,6 +33,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} {
     continue
   }
+  # An unread input (test_mode) would get a buffer that drives nothing.
+  if {[llength $cells] == 0 && [$bterm getIoType] eq "INPUT"} {
+    continue
+  }
   if {[$bterm getIoType] ne "INPUT"} {
     error "output port [$bterm getName] has no buffer of its own"
   }

@@ -23,9 +23,10 @@ SYNTH_MACRO_LIBS := $(addprefix $(KIT_LIB_DIR)/,\
 # their slow Liberty views instead.
 SYNTH_BLOCK_LIBS ?=
 
-# The fractional sizes are barred as in the platform. Scan flops and clock gates come in with the
-# layout flow. DFFHQx4 and the falling-edge flops and latches are barred, so every flop that
-# synthesis picks is a DFFHQN with an SDFH twin. Only the reset synchronizers keep DFFASRHQNx1.
+# The fractional sizes are barred as in the platform. Scan flops come in with the layout flow, and
+# clock gates only where the RTL instantiates its wrapper. DFFHQx4 and the falling-edge flops and
+# latches are barred, so every flop that synthesis picks is a DFFHQN with an SDFH twin. Only the
+# reset synchronizers keep DFFASRHQNx1.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # SOURCES

@@ -25,7 +25,7 @@ load_ff = 10.0
 [[allow]]
 what = "unread_input"
 names = ["dsc_data[111]", "dsc_data[150]", "dsc_data[151]", "dsc_data[152]", "dsc_data[153]", "dsc_data[154]", "dsc_data[155]", "dsc_data[156]", "dsc_data[157]", "dsc_data[158]", "dsc_data[159]", "test_mode"]
-reason = "dei and the ten reserved descriptor bits are ignored by the specification, and the lane has no clock gate or reset bypass for test mode to steer"
+reason = "dei and the ten reserved descriptor bits are ignored by the specification, and test mode steers nothing in the lane: its clock gates take scan_en on their test enable, and it has no reset bypass"
 
 [[mode]]
 name = "func"
