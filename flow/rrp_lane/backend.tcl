@@ -1,13 +1,17 @@
 # CLOCK TREE
-# LVT buffers and clusters of up to 40 sinks keep the tree shallow. The
-# builder's default clusters of about 20 gave 11 levels and 350 ps, and a
-# skew limit under 30 ps made it add levels up to 420 ps.
+# LVT buffers and large leaf clusters keep the tree shallow. The builder
+# gives every branch the same number of levels, and the deepest is the
+# replica rows' gate, whose 139 flops follow the station macros' write
+# ports from y 7 to 129 um. Leaves of up to 48 sinks gave 286 ps after
+# the tree against 298 ps with 40. A skew limit under 30 ps made it add
+# levels.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set sink_cluster_size 40
+set sink_cluster_size 48
 set buffer_distance 150
-set insertion_target 200
+set insertion_target 290
 set max_skew 60
 set macro_offset_limit 60 ;# ps from the registers' mean arrival
+set gate_offset_limit 15 ;# ps, a gated group's mean from the registers' mean
 set hold_margin 5
 
 # ROUTING

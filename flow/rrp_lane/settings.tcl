@@ -68,10 +68,11 @@ set pin_layers {horizontal M4 vertical M5}
 set pin_regions {
   {dsc_valid dsc_data*}                        left:8-170
   {res_valid res_data*}                        left:176-232
+  {clk}                                        left:232.6-233.4
   {lrn_valid lrn_data* qd_valid qd_class* qd_depth*} left:234-298
   {cfg_*}                                      left:300-346
   {rpl_valid rpl_data*}                        bottom:38-72
-  {clk rst_n init_done slot_sync scan_en test_mode scan_in* scan_out*} bottom:1-29
+  {rst_n init_done slot_sync scan_en test_mode scan_in* scan_out*} bottom:1-29
 }
 
 # POWER GRID

@@ -8,6 +8,7 @@ set buffer_distance 150
 set insertion_target 200
 set max_skew 60
 set macro_offset_limit 60 ;# ps from the registers' mean arrival
+set gate_offset_limit 15 ;# ps, a gated group's mean from the registers' mean
 set hold_margin 5
 
 # ROUTING

@@ -55,12 +55,13 @@ set macro_columns {
 # global routing overflowed there on about 2,700 gcell edges.
 set pin_layers {horizontal M4 vertical M5}
 set pin_regions {
-  {lrn0_valid lrn0_data*} left:150-200
+  {lrn0_valid lrn0_data*} left:150-174.5
+  {clk}                   left:175.0-175.8
   {lrn1_valid lrn1_data*} left:238-288
   {lrn2_valid lrn2_data*} right:150-200
   {lrn3_valid lrn3_data*} right:238-288
   {rpl_west_valid rpl_west_data*} bottom:1-30
-  {clk rst_n init_done slot_sync cfg_* scan_en test_mode scan_in* scan_out*} bottom:30-42
+  {rst_n init_done slot_sync cfg_* scan_en test_mode scan_in* scan_out*} bottom:30-42
   {rpl_east_valid rpl_east_data*} bottom:42-77
 }
 
