@@ -61,6 +61,39 @@ for {set round 1} {$round <= 2 && [regexp -line {^violation type:} $markers] && 
     -output_drc $results/reports/route_drc_repair$round.rpt -droute_time_limit $time_limit -verbose 1
   set markers [route_markers $check_report]
 }
+
+# WIRING REPAIR
+# The router can close a ring in a net's own metal (seen once on a clock
+# leaf net), which the final wiring check refuses. Such a net loses its
+# wires and is routed again, up to twice.
+for {set round 1} {$round <= 2 && !$allow_congestion} {incr round} {
+  tee -variable wiring_log {check_wiring -verbose}
+  set nets {}
+  foreach line [split $wiring_log "\n"] {
+    if {[string match {\[*} $line]} {
+      continue
+    }
+    foreach word [split $line] {
+      set net [$block findNet [string map {\\ {}} $word]]
+      if {$word ne "" && $net ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} {
+        lappend nets [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        break
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "wiring repair round $round: routing again [join $nets { }]"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/reports/route_drc_wiring$round.rpt -droute_time_limit $time_limit -verbose 1
+  set markers [route_markers $check_report]
+}
+
 set marker_count [regexp -all -line {^violation type:} $markers]
 set antenna_count [check_antennas -report_file $results/reports/antenna.rpt]
 set sink [open $results/reports/route_counts.rpt w]
