@@ -131,8 +131,64 @@ set partition_root [insert_buffer -load_pins [get_pins $partition_pins] -buffer_
   -location [list $root_x $root_y] -buffer_name clock_partitions_root -net_name clock_partitions]
 set partition_net [[[$block findInst [get_full_name $partition_root]] findITerm Y] getNet]
 
+# GATE PLACEMENT
+# Placement leaves a gate beside the logic of its enable, and the descriptor gates of lanes 2 and 3
+# stood in the west column, up to 350 um from their flops, whose branches then came 97 and 233 ps
+# late. Each gate moves to the centre of the flops that it clocks, and its enable gets the wire.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [location_of $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock gate [$inst getName] clocks nothing"
+  }
+  $inst setLocation [expr {round($sum_x / $count * $units)}] [expr {round($sum_y / $count * $units)}]
+  incr moved_gates
+}
+detailed_placement
+check_placement
+puts "clock gates moved to their flops: $moved_gates"
+
+# CLOCK GATES
+# The builder leaves the branches behind gates unbalanced when it is given its nets, so the gates
+# on clk hang on a third root, and delay in front of either root or of one gate balances them
+# against the free registers. Every gated net gets a tree of its own.
+set gate_pins {}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {[[$inst findITerm CLK] getNet] eq $register_net} {
+    lappend gate_pins [$inst getName]/CLK
+  }
+}
+set tree_nets [list [$register_net getName] [$partition_net getName] ring_clk]
+if {[llength $gate_pins] > 0} {
+  set gate_root [insert_buffer -load_pins [get_pins $gate_pins] -buffer_cell $clock_root_buffer \
+    -location [list $root_x $root_y] -buffer_name clock_gates_root -net_name clock_gates]
+  set gate_root_inst [$block findInst [get_full_name $gate_root]]
+  [$gate_root_inst findITerm A] disconnect
+  [$gate_root_inst findITerm A] connect $clock_net
+  lappend tree_nets [[[$gate_root_inst findITerm Y] getNet] getName]
+}
+puts "clock gates: [llength $gated_nets], [llength $gate_pins] of them on clk"
+
 # TREES
-clock_tree_synthesis -clk_nets [list [$register_net getName] [$partition_net getName] ring_clk] \
+clock_tree_synthesis -clk_nets [concat $tree_nets $gated_nets] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
   -distance_between_buffers $clock_buffer_distance
 
@@ -194,6 +250,81 @@ proc remove_delay {name} {
 }
 
 set root_location [list $root_x $root_y]
+
+# GATED BRANCHES
+# Mean arrival of each gate's registers, and of the free ones, against the mean of all registers.
+proc group_offsets {clock corner} {
+  set pins [dict get [::clock_arrival::sinks $clock] $corner]
+  set mean [::clock_arrival::mean $pins]
+  set sums [dict create]
+  dict for {pin latency} $pins {
+    set group [clock_group $pin]
+    dict incr counts $group
+    if {![dict exists $sums $group]} {
+      dict set sums $group 0.0
+    }
+    dict set sums $group [expr {[dict get $sums $group] + $latency}]
+  }
+  set offsets {}
+  dict for {group sum} $sums {
+    dict set offsets $group [expr {$sum / [dict get $counts $group] - $mean}]
+  }
+  return $offsets
+}
+
+# Mean arrival of the gated registers less that of the free ones.
+proc gated_gap {clock corner} {
+  set sums {free 0.0 gated 0.0}
+  set counts {free 0 gated 0}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] $corner] {
+    set kind [expr {[clock_group $pin] eq "free" ? "free" : "gated"}]
+    dict set sums $kind [expr {[dict get $sums $kind] + $latency}]
+    dict incr counts $kind
+  }
+  if {[dict get $counts free] == 0 || [dict get $counts gated] == 0} {
+    return 0.0
+  }
+  return [expr {[dict get $sums gated] / [dict get $counts gated] - [dict get $sums free] / [dict get $counts free]}]
+}
+
+# Delay goes in front of the root that is early, then in front of each gate that is still early
+# on its own. A gate's buffer stays only where it brings that gate closer.
+if {[llength $gate_pins] > 0} {
+  for {set round 0} {$round < $partition_clock_rounds} {incr round} {
+    set gap [gated_gap clk slow]
+    puts [format "gate branch round %d: gated registers %.1f ps after the free ones" $round $gap]
+    if {$gap > $gate_clock_tolerance} {
+      add_delay [get_full_name $register_root]/A $root_location
+    } elseif {$gap < -$gate_clock_tolerance} {
+      add_delay [get_full_name $gate_root]/A $root_location
+    } else {
+      break
+    }
+  }
+  set settled {}
+  for {set round 0} {$round < 8} {incr round} {
+    set before [group_offsets clk slow]
+    set added {}
+    dict for {group offset} $before {
+      if {$group ne "free" && $offset < -$gate_clock_tolerance && $group ni $settled} {
+        set pin [[$block findInst $group] findITerm CLK]
+        dict set added $group [add_delay $group/CLK [location_of $pin]]
+      }
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    set after [group_offsets clk slow]
+    dict for {group buffer} $added {
+      puts [format "gate branch: %s from %.1f to %.1f ps" $group [dict get $before $group] [dict get $after $group]]
+      if {abs([dict get $after $group]) >= abs([dict get $before $group])} {
+        remove_delay $buffer
+        lappend settled $group
+      }
+    }
+  }
+}
+
 for {set round 0} {$round < $partition_clock_rounds} {incr round} {
   set latest [lindex [lsort -real -decreasing -stride 2 -index 1 [partition_offsets]] 1]
   puts [format "partition branch round %d: latest partition %.1f ps from the registers" $round $latest]
@@ -201,6 +332,9 @@ for {set round 0} {$round < $partition_clock_rounds} {incr round} {
     add_delay [get_full_name $partition_root]/A $root_location
   } elseif {$latest > $partition_clock_tolerance} {
     add_delay [get_full_name $register_root]/A $root_location
+    if {[llength $gate_pins] > 0} {
+      add_delay [get_full_name $gate_root]/A $root_location
+    }
   } else {
     break
   }
@@ -226,6 +360,25 @@ for {set round 0} {$round < $partition_clock_rounds} {incr round} {
     lappend settled $name
   }
 }
+
+# TIMED REGISTERS
+set timed_report $results/reports/cts_timed_registers.rpt
+set sink [open $timed_report w]
+set untimed_modes {}
+foreach mode {func shift} {
+  set ::SIGNOFF_MODE $mode
+  read_constraints $::env(FLOW_SDC)
+  if {![report_untimed_registers $sink $mode]} {
+    lappend untimed_modes $mode
+  }
+}
+close $sink
+puts [exec cat $timed_report]
+if {[llength $untimed_modes] > 0} {
+  error "registers without a clock in mode $untimed_modes, see $timed_report"
+}
+set ::SIGNOFF_MODE func
+read_constraints $::env(FLOW_SDC)
 
 # TIMING REPAIR
 repair_timing -setup -skip_pin_swap
@@ -255,6 +408,13 @@ foreach clock {clk ring_clk} {
     set high [tcl::mathfunc::max {*}$arrivals]
     puts $report [format "%-8s %-4s registers %5d  latency min %6.1f mean %6.1f max %6.1f  spread %5.1f ps" \
       $clock $corner [llength $arrivals] $low [mean_clock_arrival $clock $corner] $high [expr {$high - $low}]]
+  }
+}
+foreach clock {clk ring_clk} {
+  foreach corner $corner_names {
+    dict for {group offset} [group_offsets $clock $corner] {
+      puts $report [format "%-8s %-4s group %s offset %.1f ps" $clock $corner $group $offset]
+    }
   }
 }
 set misplaced {}

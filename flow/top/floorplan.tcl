@@ -63,12 +63,14 @@ foreach inst [$block getInsts] {
 }
 
 # DIE, ROWS AND TRACKS
-# The die ends on a whole row above the partitions, which the core must contain.
+# The core ends on the first row edge above the partitions, and the die one margin above it. With
+# the core's top row on the die edge, its rails and their vias stood half outside the die.
 lassign $core_margin margin_x margin_y
 set row_height [expr {double([[$db findMaster $tap_master] getHeight]) / $units}]
-set die_height [expr {[snap_up [expr {$partition_y + $partition_height - $margin_y}] $row_height] + $margin_y}]
+set core_top [expr {[snap_up [expr {$partition_y + $partition_height - $margin_y}] $row_height] + $margin_y}]
+set die_height [expr {$core_top + $margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $core_top] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 

@@ -16,7 +16,7 @@ proc port_net {block name} {
   return $net
 }
 
-# Placement may have buffered a clock, so each flop's clock is traced back through buffers and
+# Placement may have buffered a clock, so each flop's clock is traced back through buffers, gates and
 # inverters to its port.
 proc clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -30,7 +30,16 @@ proc clock_port {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    # a clock gate passes its clock on from CLK
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
       return ""
     }
     foreach iterm [$driver getITerms] {

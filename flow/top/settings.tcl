@@ -2,7 +2,9 @@
 # Columns from west to east. A top column or channel gives its width, a partition its orientation
 # and takes the width of its abstract, and the east column keeps what is left of the die.
 set die_width 447.0
-set south_strip_height 10.0
+# The strip is one partition step under 10 um, so that the die stays 358.29 um tall with the
+# core's top row below its north edge.
+set south_strip_height 9.96
 # Lane 2 sends its results, learn events and queue depths out of its front
 # edge into the channel toward lane 3, whose back faces it. At 4 um that
 # channel overflowed global routing at those pins' heights, so it is 8 um
@@ -134,6 +136,9 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set partition_clock_pin clk
 set partition_clock_tolerance 12
 set partition_clock_rounds 24
+
+# Gated and free registers of the top are to meet within this many ps.
+set gate_clock_tolerance 12
 
 # TIMING REPAIR
 # From the clock tree on, repairs estimate wires by the kit's average over all layers. Timing on M6
