@@ -4,10 +4,10 @@ import argparse
 import pathlib
 import random
 
-from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE
+from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE, OP_CORE_RESET
 from rrp_model import (
     LANES, WAYS, SETS, STOP_LEARNER, STOP_TOP, MASK32, MASK64, set_hash, KIND_UNICAST, KIND_HAIRPIN, KIND_FLOOD,
-    LANE_CTRL, LANE_STATUS, LANE_THRESH, LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN,
+    LANE_CTRL, LANE_STATUS, LANE_THRESH, LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN, TABLE_FLOOD,
     LANE_CNT_FLOOD, LANE_CNT_LEARN, TBL_INDEX, TBL_DATA_LO, TBL_DATA_HI, TBL_CMD, TABLE_STATION, TABLE_VLAN,
     LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
     LEARNER_FLUSH, LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
@@ -1074,6 +1074,31 @@ def test_ring(script):
                 script.read_flood(lane, group)
     script.rsync()
 
+    # table writes read back through the data registers with no table read between
+    # Only a table read loads TBL_DATA_LO and TBL_DATA_HI. The VLAN write leaves data in the bits that
+    # its entry ignores and in TBL_DATA_HI, and the flood write replaces a mask that differs in both
+    # halves, so that a write which loads either register, with its row or with the entry, shows here.
+    with script.parallel():
+        for lane in range(LANES):
+            script.wr(lane, TBL_DATA_LO, 0xC3A5_A400 | (0x5B ^ lane), nowait=True)
+            script.wr(lane, TBL_DATA_HI, 0x9C00_0F5A ^ (lane << 20), nowait=True)
+            script.wr(lane, TBL_INDEX, 13, nowait=True)
+            script.wr(lane, TBL_CMD, TABLE_VLAN | 0x100, nowait=True)
+            script.rd(lane, TBL_DATA_LO, nowait=True)
+            script.rd(lane, TBL_DATA_HI, nowait=True)
+            script.rd(lane, TBL_INDEX, nowait=True)
+            for vid in range(8, 16):
+                script.read_vlan(lane, vid)
+            script.wr(lane, TBL_DATA_LO, 0x3C5A_96E1 ^ lane, nowait=True)
+            script.wr(lane, TBL_DATA_HI, 0xE169_A5C3 ^ lane, nowait=True)
+            script.wr(lane, TBL_INDEX, 0x301, nowait=True)
+            script.wr(lane, TBL_CMD, TABLE_FLOOD | 0x100, nowait=True)
+            script.rd(lane, TBL_DATA_LO, nowait=True)
+            script.rd(lane, TBL_DATA_HI, nowait=True)
+            script.rd(lane, TBL_INDEX, nowait=True)
+            script.read_flood(lane, 1)
+    script.rsync()
+
     # station replica and master reads after learning through traffic
     script.note(5)
     script.configure({VID_A: (FID_A, 1)}, {1: ALL_PORTS})
@@ -1202,6 +1227,14 @@ def recover(script):
     script.poll(STOP_TOP, TOP_STATUS, 0x1F, 0x1F)
 
 
+def core_reset_with_depths(script, last, pcp, depth, length_ps=16000, offset_ps=600):
+    """A core reset whose first cycles carry a depth update to every lane, the one to lane last at the
+    end. The reset must drop them all."""
+    script.emit(OP_CORE_RESET, flags=1, count=length_ps, low=(depth << 48) | (last << 36) | (pcp << 32) | offset_ps)
+    script.model.core_reset()
+    script.wait_ready()
+
+
 def test_core_reset(script):
     standard_config(script)
     stations = [(station(0x2000 + k), 4 + k) for k in range(8)]
@@ -1265,6 +1298,53 @@ def test_core_reset(script):
     script.rd(STOP_LEARNER, LEARNER_STATUS, mask=0x3)
     for mac, _ in stations[:4]:
         script.check_tables(set_hash(FID_A, mac), [0])
+
+    # queue depths and result counters across core resets
+    # Every depth is 0xFFFF when a reset comes, the last update only a cycle before it and more in
+    # its first cycles, and the threshold is 1 on both sides. A depth bit or an update that outlives
+    # the reset then turns a hairpin into a flood. The top's update register holds one update, so
+    # each lane in turn takes the last one before and during a reset.
+    script.note(5)
+    home = (station(0x2300), 12)
+
+    def relay_on():
+        with script.parallel():
+            for lane in range(LANES):
+                script.wr(lane, LANE_CTRL, 1, nowait=True)
+                for pcp in range(8):
+                    script.wr(lane, LANE_THRESH + pcp, 1, nowait=True)
+        script.rsync()
+
+    def hairpins():
+        for lane in range(LANES):
+            for pcp in range(8):
+                script.dsc(lane, home[0], sa_free(lane), VID_A, pcp, home[1])
+        script.drain()
+
+    def result_counters():
+        script.rd(STOP_TOP, TOP_CNT_RES0, res_slot=0)
+        script.rd(STOP_TOP, TOP_CNT_RES1, res_slot=1)
+        script.rsync()
+
+    standard_config(script)
+    learn(script, [home])
+    relay_on()
+    hairpins()
+    for last in range(LANES):
+        for step in range(1, LANES + 1):
+            for pcp in range(8):
+                script.qd((last + step) % LANES, pcp, 0xFFFF)
+        hairpins()
+        result_counters()
+        script.qd(last, (2 * last + 5) % 8, 0xFFFF)
+        core_reset_with_depths(script, last, (2 * last + 2) % 8, 0xFFFF, offset_ps=(last * 290 + 100) % 1000)
+        result_counters()
+        standard_config(script)
+        learn(script, [home])
+        relay_on()
+        hairpins()
+        result_counters()
+    check_lane_counters(script)
     script.end()
 
 

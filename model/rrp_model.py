@@ -491,6 +491,7 @@ class Model:
         if addr == TOP_STATUS:
             return STATUS_DONE, 0 if write else 0x1F, MASK32 if write else 0x1F
         if addr in (TOP_CNT_RES0, TOP_CNT_RES1):
-            # the split between the slots follows the cycle timing, so the bench counts it
-            return STATUS_DONE, 0, MASK32 if write else 0
+            # Every bit is defined, but the split between the slots follows the cycle timing. The bench
+            # counts each slot's results since the core reset, so a read must name its slot.
+            return STATUS_DONE, 0, MASK32
         return STATUS_ERROR, 0, 0

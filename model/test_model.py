@@ -5,7 +5,7 @@ from rrp_model import (
     Model, Descriptor, LearnEvent, ScenarioError, set_hash, KIND_UNICAST, KIND_HAIRPIN, KIND_FLOOD,
     LEARN_NEW, LEARN_MOVE, LEARN_REFRESH, AGE_HIT, AGE_VALID, AGE_STATIC, AGE_INVALID, WAYS,
     LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED, LEARNER_CNT_AGED,
-    FLUSH_PORT)
+    FLUSH_PORT, MASK32, STOP_TOP, TOP_CNT_RES0, TOP_CNT_RES1, TBL_INDEX, TBL_DATA_LO, TBL_DATA_HI, TBL_CMD)
 
 STATION = 0x0200_0000_0100
 OTHER = 0x0200_0000_0200
@@ -136,6 +136,42 @@ class Learning(unittest.TestCase):
         self.assertEqual(model.learner.age[set_hash(1, OTHER)][0], AGE_INVALID)
         model.settle()
         self.assertEqual(model.learner.age[set_hash(1, OTHER)][0], AGE_HIT)
+
+
+class Registers(unittest.TestCase):
+    def test_table_write_keeps_the_data_registers(self):
+        model = configured()
+        for addr, data in ((TBL_DATA_LO, 0xC3A5_A45B), (TBL_DATA_HI, 0x9C00_0F5A), (TBL_INDEX, 13), (TBL_CMD, 0x100)):
+            model.ring(0, True, addr, data)
+        self.assertEqual(model.lanes[0].vlan[13], (0x5B, 0xA4))
+        self.assertEqual(model.ring(0, False, TBL_DATA_LO, 0), (0, 0xC3A5_A45B, MASK32))
+        self.assertEqual(model.ring(0, False, TBL_DATA_HI, 0), (0, 0x9C00_0F5A, MASK32))
+        for addr, data in ((TBL_INDEX, 0x301), (TBL_CMD, 0x101)):
+            model.ring(0, True, addr, data)
+        self.assertEqual(model.lanes[0].flood[1], 0x9C00_0F5A_C3A5_A45B)
+        self.assertEqual(model.ring(0, False, TBL_DATA_LO, 0)[1], 0xC3A5_A45B)
+        for addr, data in ((TBL_INDEX, 13), (TBL_CMD, 0)):
+            model.ring(0, True, addr, data)
+        self.assertEqual((model.lanes[0].data_lo, model.lanes[0].data_hi), (0xA45B, 0))
+
+    def test_core_reset_clears_depths(self):
+        model = configured()
+        model.learner.process(LearnEvent(LEARN_NEW, 1, STATION, 5))
+        model.lanes[2].relay_en = 1
+        model.lanes[2].thresh[3] = 1
+        model.lanes[2].depth[3] = 0xFFFF
+        self.assertEqual(model.decide(2, Descriptor(STATION, OTHER | 1 << 40, 10, 3, 5, 7))[0].kind, KIND_FLOOD)
+        model.core_reset()
+        self.assertEqual([lane.depth for lane in model.lanes], [[0] * 8] * 4)
+        model.lanes[2].vlan[10] = (1, 1)
+        model.lanes[2].relay_en = 1
+        model.lanes[2].thresh[3] = 1
+        model.learner.process(LearnEvent(LEARN_NEW, 1, STATION, 5))
+        self.assertEqual(model.decide(2, Descriptor(STATION, OTHER | 1 << 40, 10, 3, 5, 7))[0].kind, KIND_HAIRPIN)
+
+    def test_result_counters_are_whole_words(self):
+        for addr in (TOP_CNT_RES0, TOP_CNT_RES1):
+            self.assertEqual(Model().ring(STOP_TOP, False, addr, 0)[2], MASK32)
 
 
 if __name__ == "__main__":

@@ -852,6 +852,21 @@ module rrp_tb;
     fill_left = 0;
   endtask
 
+  // One depth update to each lane in the first cycles of a core reset, while the reset reaches the
+  // top's logic and the partitions, the named lane last. None may outlive the reset.
+  task automatic depths_in_reset(logic [1:0] last, logic [2:0] class_index, logic [15:0] depth);
+    for (int step = 1; step <= 4; step++) begin
+      @(negedge clk);
+      qd_valid = 1'b1;
+      qd_port = last + 2'(step);
+      qd_class = class_index;
+      qd_depth = depth;
+    end
+    @(negedge clk);
+    qd_valid = 1'b0;
+    qd_depth = 16'(($urandom));
+  endtask
+
   task automatic wait_init();
     @(negedge clk);
     while (!running) begin
@@ -915,6 +930,11 @@ module rrp_tb;
         OP_RSYNC: wait_ring();
         OP_CORE_RESET: begin
           core_reset_start(command[31:0]);
+          if (command[304]) begin
+            fork
+              depths_in_reset(command[37:36], command[34:32], command[63:48]);
+            join_none
+          end
           #(command[299:268] / 1000.0);
           rst_n = 1'b1;
         end
