@@ -6,6 +6,7 @@
 # views feed the top, so their back end comes first.
 
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT := $(BUILD)/signoff
 
 SIGNOFF_LEVELS := $(LEVELS) rrp_lane_eco rrp_learner_eco rrp_top_eco
@@ -32,7 +33,7 @@ signoff-runs:
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "sign-off of $*"
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	status=$$?; tail -n 4 $(SIGNOFF_OUT)/$*.log; exit $$status
 
 signoff-own:
@@ -40,6 +41,7 @@ signoff-own:
 	$(MAKE) check-targets CHECK_STAGE=final
 	$(MAKE) flat-timing
 	$(MAKE) top-ir
+	$(MAKE) clock-detours
 	$(MAKE) xcheck
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-xcheck
