@@ -109,26 +109,25 @@ proc require_constrained {report} {
   }
 }
 
-# A gate whose enable or test enable is held at 1 passes no edge in the
-# timer, and its flops then get no repair. Returns 0 when a register of
-# the mode in force has no clock.
+# A register whose clock pin sees no clock in the mode in force gets no
+# repair, as behind a gate that case analysis holds shut. Returns 0 when a
+# register has none. The registers are found by their clock pins, which
+# counts the macros too.
 proc report_untimed_registers {sink mode} {
-  set registers [dict create]
-  foreach cell [all_registers -edge_triggered -cells] {
-    dict set registers [get_full_name $cell] 0
-  }
-  foreach clock [all_clocks] {
-    foreach cell [all_registers -edge_triggered -cells -clock $clock] {
-      dict set registers [get_full_name $cell] 1
+  set pins [all_registers -edge_triggered -clock_pins]
+  set untimed {}
+  foreach pin $pins {
+    if {[llength [get_property $pin clocks]] == 0} {
+      lappend untimed [get_full_name $pin]
     }
   }
-  set untimed [lsort [dict keys [dict filter $registers value 0]]]
-  puts $sink [format "%s registers %d clocked %d untimed %d" $mode [dict size $registers] \
-    [expr {[dict size $registers] - [llength $untimed]}] [llength $untimed]]
+  set untimed [lsort $untimed]
+  puts $sink [format "%s registers %d clocked %d untimed %d" $mode [llength $pins] \
+    [expr {[llength $pins] - [llength $untimed]}] [llength $untimed]]
   foreach name [lrange $untimed 0 19] {
     puts $sink "  untimed $name"
   }
-  return [expr {[dict size $registers] > 0 && [llength $untimed] == 0}]
+  return [expr {[llength $pins] > 0 && [llength $untimed] == 0}]
 }
 
 # The clock gate above a register's clock pin, through the tree's buffers,
