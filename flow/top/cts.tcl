@@ -134,32 +134,60 @@ set partition_net [[[$block findInst [get_full_name $partition_root]] findITerm 
 # GATE PLACEMENT
 # Placement leaves a gate beside the logic of its enable, and the descriptor gates of lanes 2 and 3
 # stood in the west column, up to 350 um from their flops, whose branches then came 97 and 233 ps
-# late. Each gate moves to the centre of the flops that it clocks, and its enable gets the wire.
-set moved_gates 0
+# late. Moved to the centre of their flops, they still came 95 and 111 ps late, because those flops
+# follow the descriptors from the west column to the lanes' pins over 170 by 290 um. So a gate's
+# flops are split by a grid of gate_clone_span um, and each square of the grid gets a copy of the
+# gate, with the same enable and test enable, at the centre of its flops.
+set gate_copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+  set squares [dict create]
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [location_of $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      dict lappend squares [expr {int($x / $gate_clone_span)}],[expr {int($y / $gate_clone_span)}] [list $iterm $x $y]
     }
   }
-  if {$count == 0} {
+  if {[dict size $squares] == 0} {
     error "clock gate [$inst getName] clocks nothing"
   }
-  $inst setLocation [expr {round($sum_x / $count * $units)}] [expr {round($sum_y / $count * $units)}]
-  incr moved_gates
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap {square members} $squares {list $square [llength $members]}]]] 0]
+  dict for {square members} $squares {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set gate $inst
+    if {$square ne $largest} {
+      incr gate_copies
+      set gate [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$gate_copies]
+      foreach pin {ENA SE CLK} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block clock_gate_copy_$gate_copies]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $gate setLocation [expr {round($sum_x / [llength $members] * $units)}] \
+      [expr {round($sum_y / [llength $members] * $units)}]
+    $gate setPlacementStatus PLACED
+  }
 }
+global_connect
 detailed_placement
 check_placement
-puts "clock gates moved to their flops: $moved_gates"
+puts "clock gates at their flops, with $gate_copies copies"
 
 # CLOCK GATES
 # The builder leaves the branches behind gates unbalanced when it is given its nets, so the gates

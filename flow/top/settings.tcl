@@ -140,6 +140,9 @@ set partition_clock_rounds 24
 # Gated and free registers of the top are to meet within this many ps.
 set gate_clock_tolerance 12
 
+# A gate's flops are split by a grid of this many um, and each square gets a copy of the gate.
+set gate_clone_span 80
+
 # TIMING REPAIR
 # From the clock tree on, repairs estimate wires by the kit's average over all layers. Timing on M6
 # and M7 alone missed the column logic by 200 to 400 ps at global route.
