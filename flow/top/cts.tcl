@@ -170,7 +170,7 @@ foreach inst [$block getInsts] {
       foreach pin {ENA SE CLK} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block clock_gate_copy_$gate_copies]
+      set net [odb::dbNet_create $block clock_gated_copy_$gate_copies]
       $net setSigType CLOCK
       [$gate findITerm GCLK] connect $net
       foreach member $members {

@@ -37,6 +37,12 @@ read_constraints $::env(FLOW_SDC)
 # Hold repair may slow a port path that also has little setup slack, so setup gets a last pass.
 repair_timing -setup -skip_pin_swap
 
+# Those repairs leave some new wires unbuffered: one branch of scan_en to the top's gate copies came
+# out at 332 ps of slew against the 320 ps limit. Slew and load get a last pass.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 25 -cap_margin 20
+read_constraints $::env(FLOW_SDC)
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
