@@ -37,10 +37,13 @@ read_constraints $::env(FLOW_SDC)
 # Hold repair may slow a port path that also has little setup slack, so setup gets a last pass.
 repair_timing -setup -skip_pin_swap
 
-# Those repairs leave some new wires unbuffered: one branch of scan_en to the top's gate copies came
-# out at 332 ps of slew against the 320 ps limit. Slew and load get a last pass.
+# Those repairs leave some new wires unbuffered: one branch of scan_en to the top's gate copies, a
+# 146 um wire along the south strip, came out at 332 ps of slew against the 320 ps limit, since the
+# strip's wires route lower than the estimate takes them. Slew and load get a last pass with a wider
+# margin. A limit of 100 um on unbuffered wire instead strung weak buffers along a descriptor input
+# that crosses the die and missed setup by 9 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 25 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 read_constraints $::env(FLOW_SDC)
 
 detailed_placement
