@@ -246,21 +246,25 @@ are not fixed in this design and stay listed in README.
        gates take ``test_mode`` on their test enable, which was not true of
        the design.
      - moderate
-     - Open. The Scan section now states that the design has no clock gate.
-       A clock-gate wrapper over the kit's gating cell, banks gated by their
-       load enables at every level, and a design review of that change are
-       planned.
-     - Planned: power before and after, the gating checks, scan shift
-       through the gates.
+     - One wrapper, ``rrp_clock_gate``, over the kit's ICG cells; 255 gates
+       (44 a lane, 43 in the learner, 36 at the top) hold 9,878 of the
+       block's 14,036 flops (70.4%), with ``scan_en`` on every test enable. The plan was
+       reviewed before the RTL (review below).
+     - Record 09: power before and after, sign-off's checks, scan shift
+       through all 25 chains, equivalence, the four-state run and the
+       mutant scores.
    * - **The partitions' clock trees miss their 200 ps target** (362 ps lane,
        308 ps learner). The top delays its own tree to a mean of 527 ps to
        match, so about 350 ps of every boundary path's clock is not common
        and takes the 5% OCV both ways.
      - moderate
-     - Open. A designed trunk from a clock entry placed by the registers and
-       macros, with balanced branches, is planned; the target is to be
-       derived from it if 200 ps cannot be met.
-     - Record 07 (measured insertion delays).
+     - The clock pins stand at the registers' median. The learner meets
+       200 ps; the lane's target is derived from the builder's tree through
+       the gates (290 ps) after three attempts at a shorter one. The top's
+       register mean rose from 527 to 623 ps, so boundary paths share no
+       more of their clock than before (open).
+     - Record 09 (insertion delay at SS and FF, skew, slew, hold buffers,
+       boundary slack, and the attempts).
    * - **Clock routes were not searched for detours** after one top layout
        took a 268 um route over lane 3 for about 90 um between pins.
      - minor
@@ -269,9 +273,9 @@ are not fixed in this design and stay listed in README.
      - Record 08: no detour at any level, frozen or ECO.
    * - **Each partition gives test_mode a port buffer that drives nothing.**
      - minor
-     - Open. The buffer is to drive the clock gates' test enables once they
-       exist, and to go otherwise.
-     - Record 07.
+     - The gates take ``scan_en``, so the buffer goes: an unread input gets
+       no port buffer.
+     - Record 09; the hand-off check and sign-off's structure check.
    * - **Release bars were never run**, and the learner's own bench reached
        83.3% of its mutant draw against a bar of 85%. ``src_port`` has six
        bits, but the interface gave only 0 to 47 while the learner holds 64
@@ -293,8 +297,10 @@ are not fixed in this design and stay listed in README.
    * - **No single clean sign-off** rebuilt every level from an empty build
        folder and ran every check.
      - moderate
-     - Open. ``make signoff`` now also builds and signs off the ECO.
-     - Planned.
+     - ``make signoff`` from a clean clone with an empty build folder
+       rebuilt and signed off every level, the ECO's included, and ran the
+       own checks.
+     - Record 09 (the clean run).
 
 Review of the late ECO
 ----------------------
@@ -364,7 +370,8 @@ clear, ring accesses to gated banks, the trunks' delays and the top's
 matching. The enables load when the plan says, reset and the table clear
 pass through the gates, ring writes and reads work, and the slow-corner
 trunk delays (about 190 and 182 ps before the 10% allowance) and the OCV
-figure recompute. The plan is not built, so no row is covered yet.
+figure recompute. The gates are built; the trunks are not (record 09),
+so the rows on the trunk and the top's matching stay open.
 
 .. list-table::
    :header-rows: 1
@@ -380,33 +387,37 @@ figure recompute. The plan is not built, so no row is covered yet.
        never sees it.
      - serious
      - Sign-off times registers behind a gate held open, as its
-       documentation states, and its timed endpoint count must equal each
-       level's register count in both modes.
-     - Planned: ``timed_endpoints`` of each whole run.
+       documentation states. The flow stops unless every register clock
+       pin sees a clock in both modes; the router's timer clocks them even
+       with ``scan_en`` held.
+     - Record 09: the flow's count (every clock pin clocked in both modes)
+       and the whole runs' clocks and constrained checks.
    * - **Capture cannot test an enable** when the test enable is
        ``test_mode``, which holds every gate open in capture; a stuck write
        decode of a configuration register would pass every pattern.
      - moderate
      - The test enable is ``scan_en``: every gate is open in shift and
        follows its enable in capture.
-     - Planned: scan shift simulation through the gates.
+     - Record 09: the scan shift simulation passes all 25 chains through
+       the gates.
    * - **The top's matching delays are all cells** while the partitions'
        trees are partly wire, so a boundary balanced at SS is about 19 ps
        out at FF, against the plan's 12 ps.
      - moderate
-     - Matching delays take the trees' mix of cells and wire and are
-       balanced at both corners, and the budgets take 20 ps of corner skew.
-     - Planned: flat timing at FF.
+     - Open: no trunk was built, so the matching delays are the kit's
+       buffers. The learner's pin is 24.1 ps out at FF after the tree.
+     - Record 09; flat timing at FF.
    * - **The block's east output registers on the top's 460 ps tree** miss
        the 450 ps output delays by about 10 to 25 ps.
      - moderate
-     - They take a tap of their own at about 420 ps.
-     - Planned: sign-off slack of the top's outputs.
+     - Open: the top has no taps, and they stay on the free register tree.
+     - Record 09: the top's sign-off slack covers the outputs.
    * - **Port-enabled gates** were to stand at the pins and also to move to
        their banks' centres.
      - minor
-     - They stay at the pins, fed from a delayed tap.
-     - Planned.
+     - In the partitions they stay at the pins. At the top every gate moves
+       to its flops, because the descriptor gates stood up to 350 um away.
+     - Record 09.
    * - **Two power figures were off**: three macros' clock power and the
        saving's share of a total that counts the SRAMs twice.
      - minor

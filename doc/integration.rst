@@ -11,7 +11,8 @@ is given in the Shaoguan-RRP interface, and the plan behind the figures
 here is in the Shaoguan-RRP specification.
 
 Every figure names the commit and the run record (``runs/``) or the file
-it was read from. The released layouts are the late ECO's (record 08),
+it was read from. The clock figures below are those of the gated revision
+(record 09); the other sections still give release 1.0. The released layouts are the late ECO's (record 08),
 made on the frozen layouts of record 07: the lane of 1d63db2, the learner
 of a682652 and the top of cd6285c. The ECO changed only inside the lanes,
 so the top's ports, grid and clock figures below are those of the frozen
@@ -127,40 +128,40 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 512 / 389 / 318 ps
-     - 14.5 ps
+     - 610 / 454 / 365 ps
+     - 25.1 ps
    * - ``ring_clk``
      - 4.0 ns
      - 10 ns
-     - 340 / 258 / 212 ps
-     - 7.4 ps
+     - 443 / 331 / 267 ps
+     - 61.0 ps
 
-The arrivals and skews are the sign-off figures of cd6285c (record 07).
+The arrivals and skews are the sign-off figures of the gated top of
+7815bf2 (record 09); release 1.0 (cd6285c, record 07) gave 512 / 389 /
+318 ps and 340 / 258 / 212 ps.
 The two clocks are asynchronous, and no path of the block needs a phase
 relation between them.
 
 The port budgets count from the mean arrival of a clock at the block's
 registers, not from the clock pin. The chip must therefore allow ``clk`` an
-insertion delay of 512 ps at the slow corner and 318 ps at the fast corner
+insertion delay of 610 ps at the slow corner and 365 ps at the fast corner
 inside the block. Its tree must reach the block's ``clk`` pin that much
 earlier than the chip registers that exchange data with the block, and it
 is simplest to give the pin to the chip's tree builder as a sink with that
 delay. Whatever the chip's tree misses by at a corner comes off the port
 budgets of that corner. A late clock at the block costs the outputs' setup
 and the inputs' hold, and an early one the inputs' setup and the outputs'
-hold. The same holds for ``ring_clk`` with 340 ps, against ring budgets of
+hold. The same holds for ``ring_clk`` with 443 ps, against ring budgets of
 1.6 ns.
 
-The partitions' own trees missed their 200 ps target (362 ps for the lane
-at 1d63db2 and 308 ps for the learner at a682652, at the slow corner), and
-the top's tree absorbs the difference (specification, section Insertion
-delay). The chip sees only the top's figures above. The hand-off's own
-measure on the flow's parasitics gives 503 / 380 / 311 ps for ``clk``
-(``build/handoff/clocks.csv``), 9 ps under sign-off's at the slow corner.
+The partitions' own trees are at 278 ps (lane) and 190 ps (learner) at the
+slow corner, and the top's tree feeds their pins that much earlier than its
+own registers (specification, section Insertion delay). The chip sees only
+the top's figures above.
 
 Both clocks were timed with a ``BUFx4_ASAP7_75t_L`` driving the pin. The
-register clock pins inside see at most 48.3 ps of slew at TT against the
-60 ps limit (sign-off, cd6285c, record 07).
+register clock pins inside see at most 40.2 ps of slew at TT against the
+60 ps limit (sign-off, 7815bf2, record 09).
 
 Resets
 ------

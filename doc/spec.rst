@@ -156,28 +156,56 @@ Each partition's clock tree is built to a stated insertion delay from its
 partition's pin that much earlier than to the top's registers. Registers on
 both sides of a boundary are then clocked together. SRAM clock pins hang on
 the register tree, each on a leaf buffer of its own, because a pin loads
-about 25 fF and the upper SRAMs stand 120 um from the nearest registers.
+about 25 fF.
+
+The clock pins stand at the registers' median height: the lane's on its
+front edge at y 233 um, between the result and learn pins and level with the
+opening, and the learner's on its west edge at y 175.4 um, in the middle
+corridor. At the south edge, as before, the trees took ten to twelve buffer
+levels. The tree builder grows the tree from the pin through the clock gates
+and gives every branch the same number of levels. The lane's deepest branch
+is the replica rows' gate, whose 139 flops follow the station macros' write
+ports from y 7 to 129 um, so the lane's target is set by that branch.
 
 .. list-table::
    :header-rows: 1
 
    * - partition
      - target at the slow corner
-     - measured at the slow corner (routed layouts)
+     - after the tree, slow / fast
+     - timing view of the routed layout, slow / fast
    * - ``rrp_lane``
-     - 200 ps
-     - 362 ps (216 ps at the fast corner), commit 1d63db2
+     - 290 ps
+     - 285.7 / 166.6 ps
+     - 287.8 / 170.2 ps
    * - ``rrp_learner``
      - 200 ps
-     - 308 ps (191 ps at the fast corner), commit a682652
+     - 193.8 / 115.1 ps
+     - 205.1 / 125.0 ps
 
-The target is missed because the clock pin is on the south edge of a
-348 um tall partition, which takes ten to twelve buffer levels. The lane's
-tree also reaches station row 7 and the VLAN macros behind its western
-columns. The top meets it by delaying its own register tree to a mean of
-527 ps at the slow corner and feeding the lanes' pins about 170 ps and the
-learner's about 229 ps after its root, so that the partitions' registers
-arrive within 12 ps of the top's mean at both corners (commit cd6285c).
+The figures are from the layouts of commit 1acff8e. The learner's target
+stands as planned. The lane's planned 210 ps assumed a hand-placed trunk of
+double-width M5 with repeaters 115 um apart. Three attempts to get nearer
+were made and are described in the run record of this change. A trunk of
+fixed buffers with the builder growing only the gated branches came out at
+296 to 365 ps, because the estimates take 19 ohm/um for the trunk's wires
+and the macros' 25 fF pins sat at the ends of its nets. Gathering the
+replica rows in the compare channel above station row 0 gave 262 ps but
+1,956 overflowed edges and a router that did not converge, and gathering
+them at the south end gave 238 ps but failed setup by 148 ps at global
+route. So the target is derived from the builder's structure: 7 to 10
+levels of about 29 ps.
+
+The top holds its registers at the partitions' latency. Its free registers,
+its gates on ``clk`` and the partitions' pins each have a root at the clock
+pin. Delay in front of a root, then in front of a single gate or pin, brings
+every group within 12 ps of the top's mean at the slow corner. After the
+tree the top's registers arrive at a mean of 623 ps at the slow corner and
+372 ps at the fast one, within 53.5 ps of each other, and the lanes' pins
+see the clock at about 330 ps and the learner's at 421 ps (commit 1acff8e).
+The top's own register tree takes 13 levels across the die, so its mean
+rose from 527 ps, and the boundary paths still share only the clock pin
+with the partitions.
 
 Resets
 ------
@@ -485,9 +513,12 @@ Scan replaces every flop but the synchronizer stages. There are 25 chains:
 - one on ``ring_clk`` in the top
 
 Chains are stitched by location after the first global placement, and no
-chain ends on a synchronizer's first stage. The design has no clock gate
-and no reset bypass, so ``test_mode`` reaches every partition's port and
-steers nothing yet.
+chain ends on a synchronizer's first stage. Every clock gate takes
+``scan_en`` on its test enable. Shift therefore opens every gate and clocks
+every flop, chains pass between gated and free flops with no lockup, and in
+capture the functional enables stay in control, so that the scan patterns
+also test the enables. The design has no reset bypass, so ``test_mode``
+reaches every partition's port and steers nothing there.
 
 ``scan_en``, ``test_mode`` and the chain ends reach the partitions as plain
 buffered nets from the south pins, with no register on the way, because a scan
@@ -495,7 +526,12 @@ flop there would load its scan input in shift mode. They are held by case
 analysis in ``func`` and timed in ``shift``. ``scan_en`` gets a buffer tree at
 each level, and ``test_mode`` one at the top. Repair leaves a net alone while
 case analysis holds it, so both are freed for the repair of nets and held
-again for timing repair.
+again for timing repair. In its ``shift`` scenes the layout flow holds only
+``test_mode`` and leaves ``scan_en`` free, because the timer passes no edge
+through a gate whose test enable is held at 1, and the gated flops and
+their scan inputs would then get no repair. Before each repair the flow
+stops unless every register has a clock in both modes. Sign-off holds both
+in ``shift``.
 
 Every switching port meets one cell of its own first: a buffer, an
 inverter or a register. At the top the scan chain ends that run straight to
@@ -832,7 +868,7 @@ wire what the partitions leave.
      - 600 ps (60% of 1.0 ns), 400 ps left to the partition
      - 6.0 ns (60% of 10 ns) on ``scan_in`` and ``scan_out``
      - 0
-     - 200 ps
+     - 290 ps
    * - ``rrp_learner``
      - ``lrn0_`` to ``lrn3_``, ``cfg_req_``, ``slot_sync``, ``rst_n``
      - ``rpl_west_``, ``rpl_east_``, ``cfg_rsp_``, ``init_done``
@@ -955,23 +991,19 @@ stay under 2% (258 cells), and no macro, pin or outline may move. The top
 takes the changed lane's views for all four copies and is timed with them,
 and its own layout changes only if they break its timing.
 
-Planned change: clock gates and partition clock trunks
-------------------------------------------------------
-
-This section is the plan of the next change to the architecture. None of
-it is in the RTL or the layouts yet, and every figure in it is an estimate.
-It was reviewed before any RTL was written (design review, section Review
-of the clock gate and trunk plan), and the fixes that the review asked for
-are at its end. Once built, it adds the sections Clock gates and Clock
-power and replaces Scan and Insertion delay.
-
 Clock gates
-~~~~~~~~~~~
+-----------
+
+The gates were reviewed as a plan before any RTL was written (design review,
+section Review of the clock gate and trunk plan). Where the RTL differs from
+the plan, the text below the tables says so, and the section Fixes from the
+review, as built, says which of the review's fixes are in.
 
 The gates sit behind one wrapper, ``rrp_clock_gate`` (``clk``, ``enable``, ``test_enable``,
 ``gated_clk``). Its parameter ``BRANCH`` picks ``ICGx4_ASAP7_75t_L`` for a leaf gate (up to 24 flops) or
 ``ICGx5_ASAP7_75t_L`` for a branch gate (up to eight leaf buffers). The cell latches ``ENA | SE`` while
-``CLK`` is low and gives ``GCLK = CLK & latch``. A behavioural model serves every simulation.
+``CLK`` is low and gives ``GCLK = CLK & latch``. The project's own simulations take a behavioural
+model of each cell (``cells/``); sign-off takes the cells from their Liberty.
 
 - A bank with a load enable and at least 6 flops gets a gate beside it. The enable is the load
   condition, ORed with the synchronous reset where the bank has one, and the data side keeps its source
@@ -1002,8 +1034,11 @@ compare ``hit``, ``port``, ``static_flag``         128    8 leaf    ``stage_vali
 ``clear_row``, ``init_done``                       9      1 leaf    not ``init_done``, or reset                          reset         clear
 =================================================  =====  ========  ===================================================  ============  ========
 
-The lane's 44 gates hold 1,436 of its 1,458 flops (98.5%). The reset copy, ``slot_phase``,
-``stage_valid``, the read-done and valid bits, ``replica_pending`` and the table request stay free.
+The lane's 44 gates hold 1,435 of its 1,458 flops (98.4%, counted in the synthesized netlist). The
+reset copy, ``slot_phase``, ``stage_valid``, the read-done and valid bits, ``replica_pending``, the
+table request and ``relay_enable`` stay free. ``relay_enable`` is a single flop with an enable of its
+own, so it falls under the six-flop rule, and the nine leaf gates hold the thresholds and
+``table_index``.
 
 ================================================  =====  ========  ==================================================  ============  ======
 learner bank (slot phases)                        flops  gates     enable                                              high in       loads
@@ -1024,8 +1059,11 @@ six event counters                                192    6 branch  its count pul
 ``clear_addr``, ``clearing``, ``init_done``       10     1 leaf    ``clearing``, or reset                              reset         clear
 ================================================  =====  ========  ==================================================  ============  ======
 
-The learner's 43 gates hold 1,892 flops (96.2%). The age timer opens for the reset, ``sweep_start``, the
-cycle after a ``CTRL`` write and, with aging on, each ``slot_start`` before ``age_elapsed``.
+The learner's 43 gates hold 1,892 of its 1,966 flops (96.2%). The age timer opens for the reset,
+``sweep_start``, the cycle after a ``CTRL`` write and, with aging on, each ``slot_start`` before
+``age_elapsed``. A ``CTRL`` write is always answered in the next cycle, so that cycle is the one in
+which ``cfg_rsp_valid`` is high with aging off, and no flop is added for it. The phase 1 enable takes
+``op_valid`` only because a slot is always three cycles long.
 
 ==========================================  =====  =========  ===============================================  =======  ========
 top bank                                    flops  gates      enable                                           high in  loads
@@ -1079,131 +1117,68 @@ clock (estimate, from the cells' SS Liberty). These enables are late:
 Gates in the flow
 ^^^^^^^^^^^^^^^^^
 
-- Synthesis keeps the instantiated gates, infers none and merges none. The equivalence check compares
-  the gate cells at their pins, like the macros, lists each gated clock and holds ``test_mode`` at 0.
-- ``test_mode`` is held by case analysis in sign-off only, and ``SE`` stays free in the flow's scenes,
-  because OpenSTA passes no edge through a gate whose ``ENA`` or ``SE`` is held at 1. After the tree and
-  before every repair, each scene (``func`` and ``shift`` at SS and FF) must time every register (1,458
-  in the lane, 1,966 in the learner, 6,238 at the top), or the flow stops.
-- Trunk buffers stand at fixed points, and trunk nets take double width and spacing. After global
-  placement each gate moves to its bank's centre by the nearest tap. The tree builder gets the tap nets
-  and every gated net (``clock_tree_synthesis -clk_nets``) and builds only the leaf levels.
-- The builder does not balance gated branches against free ones, so we do, before timing repair. An
-  early group gets delay buffers ahead of its gate or tap (``insert_buffer -load_pins``), a late one a
-  larger gate or a nearer tap, until each group's mean is within 15 ps of the partition's at SS and FF
-  and each SRAM pin within 20 ps. The late ECO is made on the gated lane and counts its instances.
-
-Scan
-~~~~
-
-Scan replaces every flop but the synchronizer stages. Each gate's ``SE`` is driven by ``test_mode``
-through the partition's ``test_mode`` port buffer, which drives nothing today, and a buffer tree. It is
-0 in ``func`` and 1 in shift and capture, so both clock every flop, and chains pass between gated and
-free flops with no lockup. ``scan_en`` stays off the gates, since capture would then hang on the
-functional enables. Scan cannot see a stuck enable, so the bench and the mutants cover the enables.
-
-Insertion delay
-~~~~~~~~~~~~~~~
-
-Each partition's tree has a stated insertion delay, and the top feeds its pin that much earlier. In the
-routed lane (1d63db2), 1,129 flops stand in the front channel (y 103 to 312 um), 61 in the opening, 140
-along the compare channel (y 52 to 309 um) and ``replica_data`` below it (y 6 to 18 um), 221 um high at
-the median, with SRAM clock pins from y 90 to 347 um. The learner's flops fill its channel (y 40 to 290
-um, median 164 um), with macro pins from y 87 to 347 um. Today's trees (362 and 308 ps at SS) start at a
-south pin, so we move the pins:
-
-- Lane: front edge at y 233 um, between the result and learn pins, level with the opening. A root at the
-  pin drives 48 um of M4 through the opening to a junction, whose M5 spine runs north to rows 5 and 6
-  and south to row 0 with a repeater at y 133 um. Two heads at the root run the front channel's spine to
-  row 7 and to ``u_vlan0``. The replica bank, which at y 12 um would be 25 ps late, moves to a region at
-  x 47 to 62 um, y 95 to 130 um, where its input keeps over 300 of its 400 ps (estimates).
-- Learner: west edge at y 175.4 um, in the middle corridor like the learn pins. A root at the pin
-  crosses the corridor on M4 to a junction, whose spine runs north past the event macros to the top
-  master rows and south to the replica registers.
-- Repeaters are ``BUFx24_ASAP7_75t_L`` at most 115 um apart, with ribs for the taps every 25 to 30 um.
-
-========================  =========  ======================================  ========================
-latest path, stage        cell       drives                                  ps at SS (estimate)
-========================  =========  ======================================  ========================
-lane root at the pin      BUFx24     48 um of M4 to the junction             33 + 6
-lane junction             BUFx24     100 um of M5 south                      35 + 17
-lane repeater             BUFx24     81 um of M5 south                       39 + 12
-lane row 0 compare gate   ICGx4      16 flops (7 fF) and 10 um               37 + 2
-lane, 5% late derate                                                         189
-learner root to repeater  BUFx24 x3  26 um of M4, 100 and 75 um of M5 north  31 + 2, 33 + 17, 39 + 11
-learner master row 0 pin  BUFx16f    25 fF and 10 um; 5% late derate         35 + 5; 181
-========================  =========  ======================================  ========================
-
-The model takes the SS LVT Liberty at the chain's slews and Elmore delays of double-width wires (half of
-M5's 19.3 ohm/um, 1.25 times its 0.172 fF/um, and 6.6 fF of taps a segment). Single width gives 221 and
-226 ps. It leaves out detours, vias, input slew and extraction, so we add 10% and set the targets at 210
-ps (lane) and 200 ps (learner) at SS, about 130 and 125 ps at FF (estimate: cells scaled by today's
-SS-to-FF ratios, wires kept), which the partition budgets take. Early groups are delayed.
-
-The top's root feeds a south trunk on M6 and column trunks up the west column, the stage 2 channel and
-the east column. Lanes 0 and 3 take ``clk`` from the column trunks at y 243 um of the die, lanes 1 and 2
-from M7 branches up the channels in front of them, and the learner from the stage 2 trunk at y 186 um.
-The pins see the clock about 249, 222 and 139 ps after the root (456, 372 and 229 um), the partitions'
-registers at about 459, 432 and 339 ps (estimate, same model). The top's register mean is set to the
-latest, about 460 ps against 527 ps today. The per-pin delay loop adds about 27 ps (lanes 1, 2) and 120
-ps (learner), and each top register group hangs on a delay chain from the trunk tap nearest the
-partition that it talks to.
-
-Boundary paths gain a common clock. Today the partitions' branch and the register tree part at the port,
-and 5% OCV costs a boundary path about 0.05 x (527 + 532) = 53 ps. With shared trunks it costs about 21
-ps where the path shares the trunk to the partition's tap (lane 0's descriptors, lane 3's results and
-queue depths), 37 ps for lanes 1 and 2 and the columns, and 40 ps across the die and between lanes and
-learner (estimates, from the arrivals above), and hold at FF in proportion. Wire takes a larger share of
-the partitions' trees, so the per-pin balance must hold within 12 ps at FF too.
+- Synthesis keeps the instantiated gates, infers none (``ICG*`` is barred to the mapper) and merges
+  none. Its check counts the wrapper's two cells apart from the flops. The equivalence check proves
+  the RTL against the netlist with the gates modelled from their Liberty function, so an enable is
+  compared as the latch and the AND that it drives.
+- Sign-off holds ``scan_en`` and ``test_mode`` at 1 in ``shift``. The layout flow holds only
+  ``test_mode`` there and leaves ``scan_en`` free, because the timer passes no edge through a gate whose
+  ``ENA`` or ``SE`` is held at 1. After the tree and before every repair, both modes must clock every
+  register (1,469 clock pins in the lane and 1,977 in the learner with the macros, 6,243 at the top),
+  or the flow stops.
+- In the partitions the builder grows one tree from the clock pin through the gates and balances the
+  branches behind them against the rest. After the tree each gated group's mean must lie within
+  15 ps of the partition's at both corners (lane 11.0 ps, learner 14.5 ps) and each SRAM pin within
+  60 ps, or the flow stops.
+- At the top the builder is given its nets, so it does not balance gated branches against free ones.
+  A gate's flops are first split by an 80 um grid, and each square gets a copy of the gate (same
+  enable, test enable and clock) at the centre of its flops: the descriptor banks of lanes 2 and 3
+  follow the descriptors over 170 by 290 um, and one gate's branch came 108 ps late at their port
+  registers. The gates on ``clk`` then hang on a root of their own, and delay in front of the early
+  root, and then in front of each early gate, balances them (``insert_buffer -load_pins``). The gates
+  on ``ring_clk`` are copied but not balanced.
 
 Clock power
 ~~~~~~~~~~~
 
-The sign-off power run (typical corner, workload) gives the cell figures below. Its macro figures add
-the specification's SRAM powers to the macros' Liberty power, so they count the SRAMs twice.
+The sign-off power run (typical corner, the workload run) gives the cell
+figures below, before the gates (release 1.0 layouts) and after them
+(commit 1acff8e and later). Its macro figures add the specification's SRAM
+powers to the macros' Liberty power, so they count the SRAMs twice, and the
+totals are estimates on the SRAMs' typical views.
 
-==========  ==========  =======  ===========  ===============  =================
-level       clock tree  flops    gated flops  flop clocks cut  saving (estimate)
-==========  ==========  =======  ===========  ===============  =================
-lane, each  1.47 mW     1.88 mW  98.5%        75.5%            1.6 to 1.9 mW
-learner     1.57 mW     2.44 mW  96.2%        82.7%            2.3 to 2.8 mW
-top         4.16 mW     9.73 mW  36.0%        28.5%            2.0 to 2.4 mW
-block                            70.4%        55.6%            11 to 13 mW
-==========  ==========  =======  ===========  ===============  =================
+==========  ===========  ==================  ==================  ===================
+level       gated flops  clock tree, mW      flops, mW           level total, mW
+==========  ===========  ==================  ==================  ===================
+lane, each  98.4%        1.47 to 0.91        1.88 to 0.44        67.51 to 65.23
+learner     96.2%        1.57 to 0.80        2.44 to 0.40        72.07 to 69.10
+top         36.0%        4.16 to 4.76        9.73 to 7.65        376.9 to 365.9
+==========  ===========  ==================  ==================  ===================
 
-A saving is the share of flop clocks cut, times the flops' power and three quarters of the leaf buffers'
-power (the flops' share of the leaf load), and the lower end leaves a fifth of the flops' power to data.
-The top takes the lane's 1.29 uW a flop and the ring side at a quarter, and the gates' own 0.4 mW (1.5
-uW each, from their Liberty) is taken off. That is about 3% of 376.9 mW and a fifth of the cells' 56.8
-mW.
+The plan estimated 1.6 to 1.9 mW a lane and 2.3 to 2.8 mW in the learner;
+the clock tree and the flops together fell by 2.0 and 2.8 mW.
 
-Changes from the review
-~~~~~~~~~~~~~~~~~~~~~~~
+Fixes from the review, as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Each gate's ``SE`` is driven by ``scan_en``, not ``test_mode``. Shift
-  then opens every gate, and capture leaves the functional enables in
-  control, so that scan patterns also test the enables and the logic that
-  feeds only them. The partitions' ``test_mode`` port buffer then has no
-  load and goes.
-- Sign-off holds ``scan_en`` at 1 in ``shift``. Its documentation states
-  that it times registers behind a gate whose enable or test enable is held
-  at 1, which OpenSTA alone does not, and its ``timed_endpoints`` figure
-  must equal the register count of each level in both modes.
-- The top's matching delays are built with the partition trees' mix of
-  cells and wire (about a fifth wire, as double-width trunk), and balanced
-  at SS and FF together. The port budgets and the hold margins take a
-  corner skew of 20 ps.
-- The registers that face the block's east output ports (the packet bus's
-  last stage and the result outputs) hang on a tap of their own, at about
-  420 ps at SS, so that the 450 ps output delays keep their margin. The
-  integration notes state the latency that the output delays assume.
-- Gates whose enables come from a port stay at the pins and are fed from a
-  delayed tap. Only the other gates move to their banks' centres.
-- Gating three lane macros' clocks would save at most about 2.7 mW a lane,
-  since the VLAN and flood macros are read one cycle in three, and the
-  block's saving is about 5% of its power without the SRAMs counted twice
-  (about 220 mW).
-
+- Each gate's ``SE`` is driven by ``scan_en``, not ``test_mode``, and the
+  partitions' ``test_mode`` port buffer is gone. Built.
+- Sign-off holds ``scan_en`` at 1 in ``shift``, and its ``timed_endpoints``
+  figure must equal each level's register count in both modes. Built; the
+  run record of this change gives the figures.
+- The top's matching delays were to be built with the partition trees' mix
+  of cells and wire, on a hand-placed trunk. Not built: there is no trunk,
+  and the delays are the kit's buffers in front of the roots and pins. The
+  learner's pin is balanced within 3 ps at the slow corner but 24.1 ps at
+  the fast one, over the 20 ps of corner skew that the budgets allow.
+- The registers that face the block's east output ports were to hang on a
+  tap of their own at about 420 ps. Not built, since the top has no taps;
+  they sit on the free register tree at the top's mean.
+- Gates whose enables come from a port were to stay at the pins. In the
+  partitions they do. At the top every gate moves to its flops, because
+  the descriptor gates of lanes 2 and 3 stood up to 350 um from them; the
+  enables then carry the wire, and the top meets setup with them.
+- The SRAM clocks are not gated.
 
 Rules from the design review
 ----------------------------

@@ -201,3 +201,33 @@ route, DRC in router markers. Area is the standard-cell area.
      - 0
      - 
 
+   * - 09
+     - 1acff8e
+     - ``rrp_lane``
+     - clock gates, clock pin at the registers' median, GDS, whole sign-off run in the clean ``make signoff`` (PASS); release run PASS
+     - +31.4 (sign-off)
+     - 0
+     - +9.0
+     - 23
+     - 0
+     - 1,628
+   * - 09
+     - 1acff8e
+     - ``rrp_learner``
+     - clock gates, clock pin at the registers' median, GDS, whole sign-off run in the clean ``make signoff`` (PASS)
+     - +55.9 (sign-off)
+     - 0
+     - +10.1
+     - 4,093
+     - 0
+     - 2,129
+   * - 09
+     - 7815bf2
+     - ``rrp_top``
+     - clock gates with copies, GDS, clean route, hold ECO, whole sign-off run in the second pass of ``make signoff`` (28 pass, ir open, tool row)
+     - +14.9 (sign-off)
+     - 0
+     - +5.7
+     - 72
+     - 0
+     - 5,608

@@ -1,18 +1,18 @@
 name,figure,value
 rrp_lane,bench_lane_mfps,333.3
 rrp_lane,bench_latency_max_cycles,9
-rrp_lane,cell_area_um2,1677.15
+rrp_lane,cell_area_um2,1627.92
 rrp_lane,core_area_um2,27508.7
 rrp_lane,die_area_um2,27853.9
 rrp_lane,excepted_endpoints,0
-rrp_lane,exceptions,1
-rrp_lane,hold_slack_ns,0.00774
+rrp_lane,exceptions,2
+rrp_lane,hold_slack_ns,0.009005
 rrp_lane,period_ns,1
-rrp_lane,power_mw,67.5126
-rrp_lane,setup_slack_ns,0.02408
-rrp_lane,synth_cells,7634
-rrp_lane,timed_endpoints,9188
-rrp_lane,wire_length_um,289361
+rrp_lane,power_mw,65.2253
+rrp_lane,setup_slack_ns,0.031353
+rrp_lane,synth_cells,6391
+rrp_lane,timed_endpoints,9276
+rrp_lane,wire_length_um,278987
 rrp_lane_eco,bench_lane_mfps,333.3
 rrp_lane_eco,bench_latency_max_cycles,9
 rrp_lane_eco,cell_area_um2,1691.08
@@ -30,18 +30,18 @@ rrp_lane_eco,timed_endpoints,9188
 rrp_lane_eco,wire_length_um,290889
 rrp_learner,bench_lane_mfps,333.3
 rrp_learner,bench_latency_max_cycles,9
-rrp_learner,cell_area_um2,2120.17
+rrp_learner,cell_area_um2,2129.5
 rrp_learner,core_area_um2,26720.6
 rrp_learner,die_area_um2,27060.5
 rrp_learner,excepted_endpoints,0
-rrp_learner,exceptions,1
-rrp_learner,hold_slack_ns,0.009323
+rrp_learner,exceptions,2
+rrp_learner,hold_slack_ns,0.0101
 rrp_learner,period_ns,1
-rrp_learner,power_mw,72.065
-rrp_learner,setup_slack_ns,0.053514
-rrp_learner,synth_cells,12382
-rrp_learner,timed_endpoints,11198
-rrp_learner,wire_length_um,327849
+rrp_learner,power_mw,69.0984
+rrp_learner,setup_slack_ns,0.055903
+rrp_learner,synth_cells,11686
+rrp_learner,timed_endpoints,11284
+rrp_learner,wire_length_um,333289
 rrp_learner_eco,bench_lane_mfps,333.3
 rrp_learner_eco,bench_latency_max_cycles,9
 rrp_learner_eco,cell_area_um2,2120.17
@@ -58,19 +58,19 @@ rrp_learner_eco,timed_endpoints,11198
 rrp_learner_eco,wire_length_um,327849
 rrp_top,bench_lane_mfps,333.3
 rrp_top,bench_latency_max_cycles,9
-rrp_top,cell_area_um2,4953.38
-rrp_top,core_area_um2,159711
+rrp_top,cell_area_um2,5607.47
+rrp_top,core_area_um2,159590
 rrp_top,die_area_um2,160156
 rrp_top,excepted_endpoints,1962
-rrp_top,exceptions,9
-rrp_top,hold_slack_ns,0.012069
+rrp_top,exceptions,10
+rrp_top,hold_slack_ns,0.005708
 rrp_top,max_delays_ns,1
 rrp_top,period_ns,1
-rrp_top,power_mw,376.883
-rrp_top,setup_slack_ns,0.071593
-rrp_top,synth_cells,14534
-rrp_top,timed_endpoints,31294
-rrp_top,wire_length_um,1.33697e+06
+rrp_top,power_mw,365.924
+rrp_top,setup_slack_ns,0.01492
+rrp_top,synth_cells,13789
+rrp_top,timed_endpoints,31464
+rrp_top,wire_length_um,1.40078e+06
 rrp_top_eco,bench_lane_mfps,333.3
 rrp_top_eco,bench_latency_max_cycles,9
 rrp_top_eco,cell_area_um2,4953.38
