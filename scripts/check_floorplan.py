@@ -442,9 +442,12 @@ def main():
                 tree_nets.append(pin_to_net[(inst, "Y")])
             elif pin == "SE":
                 reached.add(inst)
-    findings.check(reached == scan_flops and widest <= MAX_SCAN_ENABLE_FANOUT,
-                   f"scan_en reaches {len(reached)} of {len(scan_flops)} scan flops through {len(tree_nets)} nets, "
-                   f"widest fanout {widest}, at most {MAX_SCAN_ENABLE_FANOUT}")
+    # the clock gates take scan_en on their test enable too
+    gates = {name for name in reached if components.get(name, {}).get("master", "").startswith("ICG")}
+    reached_flops = reached - gates
+    findings.check(reached_flops == scan_flops and widest <= MAX_SCAN_ENABLE_FANOUT,
+                   f"scan_en reaches {len(reached_flops)} of {len(scan_flops)} scan flops and {len(gates)} clock "
+                   f"gates through {len(tree_nets)} nets, widest fanout {widest}, at most {MAX_SCAN_ENABLE_FANOUT}")
 
     print(f"{args.level}: floorplan and scan check")
     for line in findings.lines:
