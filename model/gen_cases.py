@@ -77,6 +77,14 @@ def expect_unicast_everywhere(script, macs, vid=VID_A, src=47):
             assert result.kind == KIND_UNICAST, hex(mac)
 
 
+def wide_station(upper, number, target, fid=FID_A):
+    """A unicast address with the given top 16 bits, whose key falls in set target."""
+    mac = (upper << 32) | ((number & 0xFF_FFFF) << 8)
+    mac |= set_hash(fid, mac) ^ target
+    assert set_hash(fid, mac) == target and not (mac >> 40) & 1
+    return mac
+
+
 def sa_free(lane):
     """A group source address, so that a probe frame is never learned."""
     return 0x0100_5E00_0000 | (lane << 8) | 0x11
@@ -103,6 +111,20 @@ def test_forward(script):
         for pcp in range(8):
             script.dsc(lane, station(0x101), station(0x100), VID_A, pcp, 5)
             script.dsc(lane, station(0x100), station(0x103), VID_A, pcp, 17)
+
+    # addresses that set bits 32 to 47 but the group bit, each pattern in an even and an odd way
+    patterns = [(0xFEFF, 0x5655), (0x5655, 0xFEFF), (0xAAAA, 0x02FE), (0x02FE, 0xAAAA)]
+    wide = []
+    for number, pair in enumerate(patterns):
+        for way, upper in enumerate(pair):
+            mac = wide_station(upper, 0xA5_0000 | 0x3C3 * (2 * number + way), 0xC1 + number)
+            wide.append((mac, 33 + 4 * number + way))
+    learn(script, wide, lanes=[0, 1, 2, 3])
+    for mac, _ in wide:
+        probe(script, mac)
+    script.drain()
+    for number in range(len(patterns)):
+        script.check_tables(0xC1 + number, [0, 1])
 
     # flood of an unknown destination, the source port removed from the group
     script.note(2)
@@ -442,6 +464,39 @@ def test_learn(script):
         probe(script, mac)
     script.drain()
     check_learner_counters(script, (LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED))
+
+    # every way of a full set is found again: the twelfth station comes from two lanes in one slot,
+    # and then each of the sixteen moves to a port of its own
+    script.note(11)
+    script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0xFFFF)
+    script.model.learner.refill_full()
+    master = script.model.learner.master
+    full_set = next(index for index in range(SETS) if not any(master[index]))
+    residents = [mac_in_set(full_set, FID_A, 0x5900 + way) for way in range(WAYS)]
+    learn(script, [(mac, 20) for mac in residents[:11]], lanes=[0, 1, 2, 3])
+    script.dsc(0, BROADCAST, residents[11], VID_A, 0, 21)
+    script.dsc(1, BROADCAST, residents[11], VID_A, 0, 21, strict=False)
+    script.settle()
+    learn(script, [(mac, 20) for mac in residents[12:]], lanes=[0, 1, 2, 3])
+    assert [script.model.learner.find(FID_A, mac) for mac in residents] == list(range(WAYS))
+    script.check_tables(full_set, [10, 11, 12])
+    # the discards of step 10 leave CNT_MOVE_LIMITED open, so the moves are checked against its value here
+    limited_seen = 0xF1
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_MOVE_LIMITED, keep=limited_seen)
+    for number, mac in enumerate(residents):
+        assert script.model.learner.tokens[48 + number] > 0
+        for lane in range(LANES):
+            if lane == number % LANES:
+                script.dsc(lane, BROADCAST, mac, VID_A, 0, 48 + number)
+            else:
+                script.bubble(lane)
+    script.settle()
+    for mac in residents:
+        probe(script, mac)
+    script.drain()
+    script.check_tables(full_set, range(WAYS))
+    script.ring_raw(STOP_LEARNER, False, LEARNER_CNT_MOVE_LIMITED, expect=0, mask=MASK32, since=limited_seen)
+    check_learner_counters(script)
     script.end()
 
 
@@ -1011,6 +1066,7 @@ def test_ring(script):
             script.rd(lane, LANE_STATUS, nowait=True)
             script.wr(lane, LANE_CNT_FLOOD, 0x55, nowait=True)
             script.rd(lane, LANE_CNT_FLOOD, nowait=True)
+            script.rd(lane, TBL_CMD, nowait=True)
         script.wr(STOP_LEARNER, LEARNER_AGE_PERIOD, 0xFFFF_FFF0, nowait=True)
         script.rd(STOP_LEARNER, LEARNER_AGE_PERIOD, nowait=True)
         script.wr(STOP_LEARNER, LEARNER_MOVE_REFILL, 0x0001_2345, nowait=True)
@@ -1220,11 +1276,17 @@ def recover(script):
     """First accesses after a core reset: a descriptor in the first ready cycle, then the ring."""
     for lane in range(LANES):
         script.dsc(lane, station(0x100), sa_free(lane), VID_A, lane, 40 + lane)
-    # during the table clear the stops answer with errors in the request's own flit
+    # during the table clear the stops answer with errors in the request's own flit, and a write is
+    # not carried out
     script.ring_raw(STOP_TOP, False, TOP_ID, allow=ALLOW_ERROR, same_flit=True)
+    script.ring_raw(STOP_LEARNER, True, LEARNER_AGE_PERIOD, 0x0000_7700, allow=ALLOW_ERROR, same_flit=True)
+    script.ring_raw(STOP_LEARNER, False, LEARNER_STATUS, allow=ALLOW_ERROR, same_flit=True)
     script.wait_ready(ring_cycles=0)
     script.ring_raw(STOP_TOP, False, TOP_STATUS, allow=ALLOW_DONE | ALLOW_ERROR, expect=0x1F, mask=0x1F)
+    script.ring_raw(STOP_LEARNER, False, LEARNER_STATUS, allow=ALLOW_DONE | ALLOW_ERROR, expect=0x1, mask=0x3)
     script.poll(STOP_TOP, TOP_STATUS, 0x1F, 0x1F)
+    script.rd(STOP_LEARNER, LEARNER_STATUS)
+    script.rd(STOP_LEARNER, LEARNER_AGE_PERIOD)
 
 
 def core_reset_with_depths(script, last, pcp, depth, length_ps=16000, offset_ps=600):

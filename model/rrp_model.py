@@ -410,8 +410,10 @@ class Model:
                     lane.data_hi = data & MASK32
                 return STATUS_DONE, 0, MASK32
             return STATUS_DONE, lane.data_lo if addr == TBL_DATA_LO else lane.data_hi, MASK32
-        if addr == TBL_CMD and write:
-            return self.lane_table(lane, data & 3, (data >> 8) & 1)
+        if addr == TBL_CMD:
+            if write:
+                return self.lane_table(lane, data & 3, (data >> 8) & 1)
+            return STATUS_DONE, 0, MASK32
         return STATUS_ERROR, 0, 0
 
     def lane_table(self, lane, table, write):

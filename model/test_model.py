@@ -173,6 +173,14 @@ class Registers(unittest.TestCase):
         for addr in (TOP_CNT_RES0, TOP_CNT_RES1):
             self.assertEqual(Model().ring(STOP_TOP, False, addr, 0)[2], MASK32)
 
+    def test_lane_command_register_reads_zero(self):
+        model = configured()
+        self.assertEqual(model.ring(2, False, TBL_CMD, 0), (0, 0, MASK32))
+        self.assertEqual(model.ring(2, True, TBL_INDEX, 10), (0, 0, MASK32))
+        self.assertEqual(model.ring(2, True, TBL_CMD, 0), (0, 0, MASK32))
+        self.assertEqual(model.ring(2, False, TBL_CMD, 0), (0, 0, MASK32))
+        self.assertEqual(model.ring(2, False, TBL_DATA_LO, 0)[1], 1 | (1 << 8))
+
 
 if __name__ == "__main__":
     unittest.main()

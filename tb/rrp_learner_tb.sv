@@ -9,7 +9,8 @@ module rrp_learner_tb;
   localparam int LANE_DEPTH = 512;
   localparam int ERROR_LIMIT = 20;
   localparam int RESPONSE_LIMIT = 200;
-  localparam int INIT_LIMIT = 264;            // table clear of 256 cycles and the input registers
+  localparam int CLEAR_CYCLES = 256;
+  localparam int INIT_LIMIT = 264;            // table clear and the input registers
   localparam int WALK_LIMIT = 20000;          // cycles; a walk is at most 4,096 slots
   localparam int CYCLE_LIMIT = 400000;
   localparam int RPL_FLIGHT = 12;
@@ -772,9 +773,11 @@ module rrp_learner_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
     repeat (8) @(negedge clk);
-    // registers answer only once the table clear is over
-    expect_error(1'b0, STATUS);
-    expect_error(1'b1, CTRL);
+    // registers answer only once the table clear is over, in whichever cycle of it a request comes
+    for (int request = 0; request < 30 && cycle - release_cycle < CLEAR_CYCLES - 40; request++) begin
+      repeat (request % 3) @(negedge clk);
+      expect_error(1'(request % 2), (request % 2 == 1) ? CTRL : STATUS);
+    end
     while (init_done !== 1'b1) begin
       @(negedge clk);
       if (cycle - release_cycle > INIT_LIMIT) begin
@@ -782,8 +785,33 @@ module rrp_learner_tb;
         finish_bench();
       end
     end
+    expect_register(STATUS, 32'd1);
+    expect_register(CTRL, 32'd0);
     activity = "idle";
   endtask
+
+  // init_done stays low through the table clear, then rises once and stays high until the next core
+  // reset.
+  logic init_seen = 1'b0;
+  int unsigned high_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      init_seen = 1'b0;
+      high_cycles = 0;
+    end else begin
+      high_cycles++;
+      if (init_done === 1'b1 && !init_seen) begin
+        init_seen = 1'b1;
+        if (high_cycles < CLEAR_CYCLES) begin
+          fail($sformatf("init_done rose %0d cycles after the core reset, before the table clear", high_cycles));
+        end
+      end else if (init_done !== 1'b1 && init_seen) begin
+        fail($sformatf("init_done fell %0d cycles after the core reset", high_cycles));
+        init_seen = 1'b0;
+      end
+    end
+  end
 
   // TESTS
   task automatic test_registers();
@@ -897,11 +925,14 @@ module rrp_learner_tb;
     int late;
     int crowd [17];
     int burst_first;
+    int idle [5];
+    int nonzero;
     logic [31:0] processed;
     logic [31:0] dropped;
     int writes;
 
     activity = "learning";
+    nonzero = 0;
     // keep refills out of the token counts until they are tested
     write_register(MOVE_REFILL, 32'd65535);
     mark_counters();
@@ -973,6 +1004,45 @@ module rrp_learner_tb;
     expect_count(CNT_MOVE_LIMITED, 1);
     write_register(MOVE_REFILL, 32'd65535);
 
+    // an idle learner repeats nothing: after one move, 300 empty slots change no counter, row, code
+    // or token, so port 45 keeps three of its four tokens
+    idle[0] = new_key(8'd61, 8'h7a, 6'd44);
+    send(0, KIND_NEW, idle[0], 6'd44);
+    key_present[idle[0]] = 1'b1;
+    mark_counters();
+    writes = replica_writes;
+    send(1, KIND_MOVE, idle[0], 6'd45);
+    key_port[idle[0]] = 6'd45;
+    if (replica_writes - writes != 1) begin
+      fail($sformatf("%0d replica writes for one move", replica_writes - writes));
+    end
+    writes = replica_writes;
+    repeat (900) @(negedge clk);
+    if (replica_writes != writes) begin
+      fail($sformatf("%0d replica writes from an idle learner", replica_writes - writes));
+    end
+    expect_count(CNT_EVENTS, 1);
+    for (int index = 1; index < 6; index++) begin
+      expect_count(CNT_EVENTS + 16'(index), 0);
+    end
+    expect_way(idle[0], 0);
+    check_key(idle[0]);
+    expect_age(idle[0], AGE_HIT);
+    for (int index = 1; index < 5; index++) begin
+      idle[index] = new_key(8'd61, 8'(8'h7a + index), 6'd44);
+      send(index % 4, KIND_NEW, idle[index], 6'd44);
+      key_present[idle[index]] = 1'b1;
+    end
+    for (int index = 1; index < 5; index++) begin
+      send(index % 4, KIND_MOVE, idle[index], 6'd45);
+      if (index < 4) begin
+        key_port[idle[index]] = 6'd45;
+      end
+      check_key(idle[index]);
+    end
+    expect_count(CNT_EVENTS, 9);
+    expect_count(CNT_MOVE_LIMITED, 1);
+
     // static entries
     fixed = new_key(8'd70, 8'h21, 6'd3);
     add_static(fixed, 6'd3);
@@ -1026,6 +1096,23 @@ module rrp_learner_tb;
     send(1, KIND_NEW, late, 6'd1);
     key_present[late] = 1'b1;
     expect_way(late, 5);
+    check_model();
+
+    // Writes to the read-only registers answer with no data and change nothing, four counters being
+    // nonzero here. The interface gives no register a read with a side effect for a write to trigger.
+    mark_counters();
+    for (int index = 0; index < 6; index++) begin
+      if (counter_base[index] != 32'd0) begin
+        nonzero++;
+      end
+      write_register(CNT_EVENTS + 16'(index), ~counter_base[index]);
+      expect_count(CNT_EVENTS + 16'(index), 0);
+    end
+    if (nonzero < 4) begin
+      fail($sformatf("only %0d counters are nonzero for the write check", nonzero));
+    end
+    write_register(STATUS, 32'hffff_fffe);
+    expect_register(STATUS, 32'd1);
     check_model();
 
     // with every way valid and hit, a new key replaces exactly one
@@ -1119,8 +1206,12 @@ module rrp_learner_tb;
     int late;
     int aged;
     int writes;
+    int gaps [10];
+    int wall;
+    logic [9:0] kept;
 
     activity = "learning";
+    kept = 10'b00_0101_0010;                  // ways 1, 4 and 6 are hit again between the sweeps
     // ways 0 to 9 of one set, and a few keys in other sets
     for (int way = 0; way < 10; way++) begin
       row[way] = new_key(8'(20 + way % 4), 8'h4b, 6'(way));
@@ -1249,12 +1340,88 @@ module rrp_learner_tb;
     check_model();
     check_master();
     expect_count(CNT_AGED, aged);
+
+    // a sweep over one set whose entries have gaps between them: the count equals the entries removed,
+    // and every way reads back its code and entry
+    flush(2'd3, 6'd0, 8'd0);
+    activity = "learning";
+    for (int way = 0; way < 10; way++) begin
+      gaps[way] = new_key(8'(24 + way % 3), 8'hb4, 6'(way + 2));
+      queue_event(way % 3, KIND_NEW, gaps[way], key_port[gaps[way]]);
+      key_present[gaps[way]] = 1'b1;
+    end
+    drain();
+    mark_counters();
+    writes = replica_writes;
+    sweep();
+    expect_count(CNT_AGED, 0);
+    expect_replica_writes(writes, 0);
+    for (int way = 0; way < 10; way++) begin
+      if (kept[way]) begin
+        send(way % 4, KIND_NEW, gaps[way], key_port[gaps[way]]);
+      end
+    end
+    mark_counters();
+    writes = replica_writes;
+    sweep();
+    for (int way = 0; way < 10; way++) begin
+      key_present[gaps[way]] = kept[way];
+    end
+    expect_count(CNT_AGED, 10 - $countones(kept));
+    expect_replica_writes(writes, 5);
+    activity = "idle";
+    check_model();
+    for (int way = 0; way < WAYS; way++) begin
+      expect_slot(8'hb4, way, (way < 10 && kept[way]) ? AGE_VALID : AGE_INVALID,
+                  (way < 10 && kept[way]) ? entry_of(gaps[way]) : '0);
+    end
+    // the static entry takes the first gap, and the next sweep removes the rest
+    wall = new_key(8'd27, 8'hb4, 6'd39);
+    add_static(wall, 6'd39);
+    expect_way(wall, 0);
+    mark_counters();
+    writes = replica_writes;
+    sweep();
+    for (int way = 0; way < 10; way++) begin
+      key_present[gaps[way]] = 1'b0;
+    end
+    expect_count(CNT_AGED, $countones(kept));
+    expect_replica_writes(writes, 3);
+    check_model();
+    for (int way = 0; way < WAYS; way++) begin
+      expect_slot(8'hb4, way, (way == 0) ? AGE_STATIC : AGE_INVALID, (way == 0) ? entry_of(wall) : '0);
+    end
+    delete_static(wall);
+    check_model();
+  endtask
+
+  // A sweep writes a replica row only where it clears an entry.
+  function automatic void expect_replica_writes(int start, int rows);
+    if (replica_writes - start != rows) begin
+      fail($sformatf("%0d replica writes from a sweep that clears entries in %0d rows", replica_writes - start, rows));
+    end
+  endfunction
+
+  task automatic expect_slot(logic [7:0] set, int way, logic [1:0] code, logic [63:0] entry);
+    logic [1:0] read_code;
+    logic [63:0] read_value;
+    read_age(set, way, read_code);
+    read_entry(set, way, read_value);
+    if (read_code !== code) begin
+      fail($sformatf("set %h way %0d has age code %0d, expected %0d", set, way, read_code, code));
+    end
+    if (read_value !== entry) begin
+      fail($sformatf("set %h way %0d reads %h, expected %h", set, way, read_value, entry));
+    end
   endtask
 
   task automatic test_flush();
     int station [48];
     int fixed [3];
     int during [6];
+    int spread [36];
+    int anchor;
+    int aged;
 
     activity = "learning";
     for (int index = 0; index < 48; index++) begin
@@ -1322,6 +1489,56 @@ module rrp_learner_tb;
     end
     check_model();
     check_master();
+
+    // walks that start right after an add or delete static in another set work on their own sets and
+    // rows: keys in every row of one set and in twenty others
+    activity = "learning";
+    for (int index = 0; index < 36; index++) begin
+      spread[index] = new_key(8'(60 + index % 3), (index < 16) ? 8'h6e : 8'(index * 13 + 1), 6'(1 + index % 4));
+      queue_event(index % 3, KIND_NEW, spread[index], key_port[spread[index]]);
+      key_present[spread[index]] = 1'b1;
+    end
+    drain();
+    anchor = new_key(8'd63, 8'h19, 6'd2);
+    add_static(anchor, 6'd2);
+    flush(2'd1, 6'd2, 8'd0);
+    activity = "flush of port 2 after an add static";
+    check_model();
+    delete_static(anchor);
+    flush(2'd2, 6'd0, 8'd61);
+    activity = "flush of fid 61 after a delete static";
+    check_model();
+    add_static(anchor, 6'd3);
+    mark_counters();
+    sweep();
+    activity = "sweep after an add static";
+    expect_count(CNT_AGED, 0);
+    delete_static(anchor);
+    mark_counters();
+    sweep();
+    activity = "sweep after a delete static";
+    aged = 0;
+    for (int key = 0; key < keys; key++) begin
+      if (key_present[key] && !key_static[key]) begin
+        key_present[key] = 1'b0;
+        aged++;
+      end
+    end
+    expect_count(CNT_AGED, aged);
+    check_model();
+    activity = "learning";
+    for (int index = 0; index < 36; index++) begin
+      queue_event(index % 3, KIND_NEW, spread[index], key_port[spread[index]]);
+      key_present[spread[index]] = 1'b1;
+    end
+    drain();
+    add_static(anchor, 6'd4);
+    flush(2'd3, 6'd0, 8'd0);
+    activity = "flush of all after an add static";
+    check_model();
+    check_master();
+    delete_static(anchor);
+    activity = "idle";
   endtask
 
   // SEQUENCE
