@@ -635,7 +635,9 @@ key it changes nothing and is answered as done. An age read loads the 2-bit code
 1:0. Add static and delete static take the key and port from
 ``TBL_DATA_LO`` and ``TBL_DATA_HI`` in the entry format (``valid`` and
 ``static`` are ignored there). A ``FLUSH`` write while a flush waits or runs
-gets an error response.
+gets an error response. As in the lanes, a write to a read-only register is
+ignored and answered as done, and a read of ``FLUSH`` or ``TBL_CMD``
+returns 0.
 
 Top registers (stop 5)
 ----------------------

@@ -464,10 +464,12 @@ class Model:
             return STATUS_DONE, 0 if write else 1, MASK32 if write else 0x3
         if addr in learner.counters:
             return STATUS_DONE, 0 if write else learner.counters[addr] & MASK32, MASK32
-        if addr == LEARNER_FLUSH and write:
+        if addr in (LEARNER_FLUSH, TBL_CMD) and not write:
+            return STATUS_DONE, 0, MASK32
+        if addr == LEARNER_FLUSH:
             learner.flush(data & 3, (data >> 8) & 0x3F, (data >> 16) & 0xFF)
             return STATUS_DONE, 0, MASK32
-        if addr == TBL_CMD and write:
+        if addr == TBL_CMD:
             command = data & 3
             word = (learner.data_hi << 32) | learner.data_lo
             mac = word & ((1 << 48) - 1)

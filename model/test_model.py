@@ -5,7 +5,8 @@ from rrp_model import (
     Model, Descriptor, LearnEvent, ScenarioError, set_hash, KIND_UNICAST, KIND_HAIRPIN, KIND_FLOOD,
     LEARN_NEW, LEARN_MOVE, LEARN_REFRESH, AGE_HIT, AGE_VALID, AGE_STATIC, AGE_INVALID, WAYS,
     LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED, LEARNER_CNT_AGED,
-    FLUSH_PORT, MASK32, STOP_TOP, TOP_CNT_RES0, TOP_CNT_RES1, TBL_INDEX, TBL_DATA_LO, TBL_DATA_HI, TBL_CMD)
+    FLUSH_PORT, MASK32, STOP_TOP, STOP_LEARNER, LEARNER_FLUSH, TOP_CNT_RES0, TOP_CNT_RES1, TBL_INDEX, TBL_DATA_LO,
+    TBL_DATA_HI, TBL_CMD)
 
 STATION = 0x0200_0000_0100
 OTHER = 0x0200_0000_0200
@@ -180,6 +181,11 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.ring(2, True, TBL_CMD, 0), (0, 0, MASK32))
         self.assertEqual(model.ring(2, False, TBL_CMD, 0), (0, 0, MASK32))
         self.assertEqual(model.ring(2, False, TBL_DATA_LO, 0)[1], 1 | (1 << 8))
+
+    def test_learner_command_registers_read_zero(self):
+        model = configured()
+        for addr in (LEARNER_FLUSH, TBL_CMD):
+            self.assertEqual(model.ring(STOP_LEARNER, False, addr, 0), (0, 0, MASK32))
 
 
 if __name__ == "__main__":
