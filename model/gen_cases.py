@@ -506,6 +506,15 @@ VID_WIDE = 50       # fid 1, group 4
 GROUP_WIDE = 4
 HIGH_PORTS = range(48, 64)
 
+# VLANS OF BOTH MACROS
+# Each vid of the upper macro and its twin 2048 below share a row address and differ in fid and group.
+UPPER_VLANS = {2048: (0x41, 0x81), 2049: (0x42, 0x82), 3000: (0x43, 0x83), 4095: (0x44, 0x84)}
+LOWER_TWINS = {vid - 2048: (fid + 0x10, group + 0x10) for vid, (fid, group) in UPPER_VLANS.items()}
+TWIN_MASKS = {
+    0x81: 0x0000_0000_FFFF_0F0F, 0x82: 0x5555_0000_AAAA_0003, 0x83: 0x0F0F_F0F0_0000_1248, 0x84: 0xFFFF_0000_0000_8421,
+    0x91: 0x0000_FFFF_0000_F0F0, 0x92: 0xAAAA_5555_0000_000C, 0x93: 0xF0F0_0F0F_1248_0000, 0x94: 0x0000_FFFF_8421_0000,
+}
+
 
 def test_src_high(script):
     # the token refill period is set before anything else, so that no refill falls in the test
@@ -1197,6 +1206,35 @@ def test_ring(script):
         for stop in (5, 4, 3, 2, 1, 0):
             script.rd(stop, 1, nowait=True)
     script.rsync()
+
+    # lookups in both VLAN macros: one station known in both fids of a pair on different ports, and
+    # one known only below
+    script.note(8)
+    script.configure({**UPPER_VLANS, **LOWER_TWINS}, TWIN_MASKS)
+    with script.parallel():
+        for lane in range(LANES):
+            for vid in list(UPPER_VLANS) + list(LOWER_TWINS):
+                script.read_vlan(lane, vid)
+    script.rsync()
+    pairs = list(zip(UPPER_VLANS, LOWER_TWINS))
+    shared = [station(0x1400 + number) for number in range(len(pairs))]
+    below = [station(0x1410 + number) for number in range(len(pairs))]
+    for number, (upper, lower) in enumerate(pairs):
+        learn(script, [(shared[number], 8 + number)], vid=upper, lanes=[number])
+        learn(script, [(shared[number], 12 + number), (below[number], 16 + number)], vid=lower,
+              lanes=[(number + 1) % LANES, (number + 2) % LANES])
+    for number, (upper, lower) in enumerate(pairs):
+        for vid in (upper, lower):
+            for lane in range(LANES):
+                script.dsc(lane, shared[number], sa_free(lane), vid, lane, 40 + lane)
+                kind = script.dsc(lane, below[number], sa_free(lane), vid, lane, 44 + lane).kind
+                assert kind == (KIND_FLOOD if vid == upper else KIND_UNICAST)
+                script.dsc(lane, station(0x14FF), sa_free(lane), vid, lane, 4 * number + lane)
+                script.dsc(lane, BROADCAST, sa_free(lane), vid, lane, 48 + 4 * number + lane)
+    script.drain()
+    for number, (upper, lower) in enumerate(pairs):
+        for fid in (UPPER_VLANS[upper][0], LOWER_TWINS[lower][0]):
+            script.check_tables(set_hash(fid, shared[number]), [script.model.learner.find(fid, shared[number])])
     script.end()
 
 
@@ -1295,6 +1333,11 @@ def core_reset_with_depths(script, last, pcp, depth, length_ps=16000, offset_ps=
     script.emit(OP_CORE_RESET, flags=1, count=length_ps, low=(depth << 48) | (last << 36) | (pcp << 32) | offset_ps)
     script.model.core_reset()
     script.wait_ready()
+
+
+# Frames of each lane's stream in step 6. Lanes 0 and 2 fill res0 and lanes 1 and 3 res1, so each
+# slot counts 132,000 results (0x2_03A0) and more.
+COUNTER_FRAMES = 66_000
 
 
 def test_core_reset(script):
@@ -1406,6 +1449,19 @@ def test_core_reset(script):
         relay_on()
         hairpins()
         result_counters()
+    check_lane_counters(script)
+
+    # result counters past bit 17 and lane counters past bit 16, then cleared by a core reset
+    # The counters are read-only and cannot be preset near the wrap, so unicast streams from every lane
+    # take them there instead, in about 200,000 cycles.
+    script.note(6)
+    for lane in range(LANES):
+        script.stream(lane, COUNTER_FRAMES, home[0], sa_free(lane), VID_A, lane, 40 + lane)
+    script.drain()
+    result_counters()
+    check_lane_counters(script)
+    script.core_reset()
+    result_counters()
     check_lane_counters(script)
     script.end()
 

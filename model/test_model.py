@@ -6,7 +6,7 @@ from rrp_model import (
     LEARN_NEW, LEARN_MOVE, LEARN_REFRESH, AGE_HIT, AGE_VALID, AGE_STATIC, AGE_INVALID, WAYS,
     LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL, LEARNER_CNT_STATIC_BLOCKED, LEARNER_CNT_AGED,
     FLUSH_PORT, MASK32, STOP_TOP, STOP_LEARNER, LEARNER_FLUSH, TOP_CNT_RES0, TOP_CNT_RES1, TBL_INDEX, TBL_DATA_LO,
-    TBL_DATA_HI, TBL_CMD)
+    TBL_DATA_HI, TBL_CMD, LANE_CNT_ACCEPTED)
 
 STATION = 0x0200_0000_0100
 OTHER = 0x0200_0000_0200
@@ -173,6 +173,22 @@ class Registers(unittest.TestCase):
     def test_result_counters_are_whole_words(self):
         for addr in (TOP_CNT_RES0, TOP_CNT_RES1):
             self.assertEqual(Model().ring(STOP_TOP, False, addr, 0)[2], MASK32)
+
+    def test_vlan_halves_are_apart(self):
+        model = configured()
+        for vid, entry in ((2048 + 10, 0x0302), (4095, 0x0403), (2047, 0x0504)):
+            for addr, data in ((TBL_DATA_LO, entry), (TBL_INDEX, vid), (TBL_CMD, 0x100)):
+                model.ring(0, True, addr, data)
+        self.assertEqual([model.lanes[0].vlan[vid] for vid in (10, 2058, 4095, 2047)], [(1, 1), (2, 3), (3, 4), (4, 5)])
+        model.lanes[0].flood[3] = 0xF0
+        result, event = model.decide(0, Descriptor(STATION, OTHER, 2058, 0, 5, 7))
+        self.assertEqual((result.kind, result.mask, event.fid), (KIND_FLOOD, 0xD0, 2))
+
+    def test_lane_counters_wrap(self):
+        model = configured()
+        model.lanes[1].counters[LANE_CNT_ACCEPTED] = MASK32
+        model.send(1, Descriptor(STATION, 0x0100_0000_0001, 10, 0, 3, 1))
+        self.assertEqual(model.ring(1, False, LANE_CNT_ACCEPTED, 0), (0, 0, MASK32))
 
     def test_lane_command_register_reads_zero(self):
         model = configured()

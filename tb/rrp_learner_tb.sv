@@ -926,6 +926,8 @@ module rrp_learner_tb;
     int crowd [17];
     int burst_first;
     int idle [5];
+    int high [16];
+    int travellers [4][5];
     int nonzero;
     logic [31:0] processed;
     logic [31:0] dropped;
@@ -1170,6 +1172,80 @@ module rrp_learner_tb;
       key_present[key] = locate(key) >= 0;
     end
     check_model();
+
+    // source ports 48 to 63
+    // Each lane sends one event in eight slots, so that the queue never fills, and keeps the moves to
+    // one port in order. Every bucket starts full.
+    activity = "ports 48 to 63";
+    write_register(MOVE_REFILL, 32'd1);
+    repeat (30) @(negedge clk);
+    write_register(MOVE_REFILL, 32'd65535);
+    mark_counters();
+    writes = replica_writes;
+    for (int index = 0; index < 16; index++) begin
+      high[index] = new_key(8'(120 + index % 3), 8'(8'hf0 + index), 6'(48 + index));
+      queue_event(index % 4, KIND_NEW, high[index], key_port[high[index]]);
+      key_present[high[index]] = 1'b1;
+      repeat (7) queue_gap(index % 4);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int number = 0; number < 5; number++) begin
+        travellers[lane][number] = new_key(8'd125, 8'(8'he8 + lane), 6'd5);
+        queue_event(lane, KIND_NEW, travellers[lane][number], 6'd5);
+        key_present[travellers[lane][number]] = 1'b1;
+        repeat (7) queue_gap(lane);
+      end
+    end
+    drain();
+    for (int index = 0; index < 16; index++) begin
+      expect_way(high[index], 0);
+      expect_age(high[index], AGE_HIT);
+    end
+    check_model();
+
+    // every high port's bucket: four moves, a fifth discarded, and an event on the entry's own port
+    // that needs no token
+    for (int port = 48; port < 64; port++) begin
+      for (int number = 0; number < 5; number++) begin
+        queue_event(port % 4, KIND_MOVE, travellers[port % 4][number], 6'(port));
+        repeat (7) queue_gap(port % 4);
+        if (number < 4) begin
+          key_port[travellers[port % 4][number]] = 6'(port);
+        end
+      end
+      queue_event(port % 4, KIND_MOVE, travellers[port % 4][0], 6'(port));
+      repeat (7) queue_gap(port % 4);
+    end
+    drain();
+    check_model();
+    expect_count(CNT_MOVE_LIMITED, 16);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_age(travellers[lane][0], AGE_HIT);
+      expect_way(travellers[lane][4], 4);
+    end
+
+    // ports 16 to 31 and then 32 to 47 share the low five or four bits of a high port, and their
+    // buckets are still full
+    for (int first = 16; first < 48; first += 16) begin
+      for (int port = first; port < first + 16; port++) begin
+        for (int number = 0; number < 4; number++) begin
+          queue_event(port % 4, KIND_MOVE, travellers[port % 4][number], 6'(port));
+          repeat (7) queue_gap(port % 4);
+          key_port[travellers[port % 4][number]] = 6'(port);
+        end
+      end
+      drain();
+      check_model();
+    end
+    expect_count(CNT_EVENTS, 16 + 20 + 16 * 6 + 32 * 4);
+    expect_count(CNT_MOVE_LIMITED, 16);
+    expect_count(CNT_DROPPED, 0);
+    for (int index = 3; index < 6; index++) begin
+      expect_count(CNT_EVENTS + 16'(index), 0);
+    end
+    if (replica_writes - writes != 16 + 20 + 16 * 4 + 32 * 4) begin
+      fail($sformatf("%0d replica writes for 36 new stations and 192 moves", replica_writes - writes));
+    end
     check_master();
     activity = "idle";
   endtask

@@ -19,7 +19,7 @@ module rrp_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int RESPONSE_LIMIT = 5000;
   localparam int RING_RELEASE_EDGES = 2;      // the ring side's reset synchronizer
-  localparam int CORE_DROP_RING_CYCLES = 12;  // flits already on their way, plus the stops' synchronizers       // ring cycles; a replica read can wait out a whole walk
+  localparam int CORE_DROP_RING_CYCLES = 12;  // flits already on their way, plus the stops' synchronizers
 
   localparam int OP_DSC = 1;
   localparam int OP_STREAM = 2;
