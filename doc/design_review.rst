@@ -285,7 +285,9 @@ are not fixed in this design and stay listed in README.
        over 0 to 63. ``+test=src_high`` drives ports 48 to 63 and refills
        every bucket to its full depth. Release runs are recorded.
      - ``+test=src_high``; learner mutants 29 of 30, 90.0% by the own bench
-       (record 08).
+       (record 08). Release runs at the gated revision: lane, learner and
+       ECO lane PASS, ECO learner PASS, the two tops not run
+       (record 10, open).
    * - **The top's IR row gave the wrong mechanism** ("one node at the
        partition's centre") and did not say why VSS reads twice VDD.
      - minor
@@ -299,8 +301,8 @@ are not fixed in this design and stay listed in README.
      - moderate
      - ``make signoff`` from a clean clone with an empty build folder
        rebuilt and signed off every level, the ECO's included, and ran the
-       own checks.
-     - Record 09 (the clean run).
+       own checks, in one pass.
+     - Record 10 (the clean run at ebfa8d4).
 
 Review of the late ECO
 ----------------------

@@ -231,3 +231,63 @@ route, DRC in router markers. Area is the standard-cell area.
      - 72
      - 0
      - 5,608
+   * - 10
+     - ebfa8d4
+     - ``rrp_lane``
+     - clean ``make signoff`` from an empty build folder, layout equal to record 09; release run PASS (28 checks)
+     - +31.4 (sign-off)
+     - 0
+     - +9.0
+     - 23
+     - 0
+     - 1,628
+   * - 10
+     - ebfa8d4
+     - ``rrp_learner``
+     - clean ``make signoff``, layout equal to record 09; release run PASS (28 checks)
+     - +55.9 (sign-off)
+     - 0
+     - +10.1
+     - 4,093
+     - 0
+     - 2,130
+   * - 10
+     - ebfa8d4
+     - ``rrp_top``
+     - clean ``make signoff``, layout equal to record 09; whole run, 28 pass, ir open (tool row)
+     - +14.9 (sign-off)
+     - 0
+     - +5.7
+     - 72
+     - 0
+     - 5,608
+   * - 10
+     - ebfa8d4
+     - ``rrp_lane_eco``
+     - clean ``make signoff``, ECO on the gated lane; whole run PASS (29 checks, frozen 4 of 4, share 1.08%)
+     - +29.3 (sign-off)
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 1,640
+   * - 10
+     - ebfa8d4
+     - ``rrp_learner_eco``
+     - clean ``make signoff``, unchanged layout; whole run PASS (28 checks, frozen 5 of 5)
+     - +55.9 (sign-off)
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 2,130
+   * - 10
+     - ebfa8d4
+     - ``rrp_top_eco``
+     - clean ``make signoff``, unchanged layout with the ECO lane's views; whole run, 29 pass (frozen 5 of 5), ir open (tool row)
+     - +14.9 (sign-off)
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 5,608

@@ -15,19 +15,19 @@ rrp_lane,timed_endpoints,9276
 rrp_lane,wire_length_um,278987
 rrp_lane_eco,bench_lane_mfps,333.3
 rrp_lane_eco,bench_latency_max_cycles,9
-rrp_lane_eco,cell_area_um2,1691.08
+rrp_lane_eco,cell_area_um2,1640.31
 rrp_lane_eco,core_area_um2,27508.7
 rrp_lane_eco,die_area_um2,27853.9
-rrp_lane_eco,eco_share_pct,1.19167
+rrp_lane_eco,eco_share_pct,1.08334
 rrp_lane_eco,excepted_endpoints,0
-rrp_lane_eco,exceptions,1
-rrp_lane_eco,hold_slack_ns,0.007727
+rrp_lane_eco,exceptions,2
+rrp_lane_eco,hold_slack_ns,0.009005
 rrp_lane_eco,period_ns,1
-rrp_lane_eco,power_mw,67.5472
-rrp_lane_eco,setup_slack_ns,0.022312
-rrp_lane_eco,synth_cells,7736
-rrp_lane_eco,timed_endpoints,9188
-rrp_lane_eco,wire_length_um,290889
+rrp_lane_eco,power_mw,65.2363
+rrp_lane_eco,setup_slack_ns,0.029262
+rrp_lane_eco,synth_cells,6524
+rrp_lane_eco,timed_endpoints,9276
+rrp_lane_eco,wire_length_um,280350
 rrp_learner,bench_lane_mfps,333.3
 rrp_learner,bench_latency_max_cycles,9
 rrp_learner,cell_area_um2,2129.5
@@ -44,18 +44,18 @@ rrp_learner,timed_endpoints,11284
 rrp_learner,wire_length_um,333289
 rrp_learner_eco,bench_lane_mfps,333.3
 rrp_learner_eco,bench_latency_max_cycles,9
-rrp_learner_eco,cell_area_um2,2120.17
+rrp_learner_eco,cell_area_um2,2129.5
 rrp_learner_eco,core_area_um2,26720.6
 rrp_learner_eco,die_area_um2,27060.5
 rrp_learner_eco,excepted_endpoints,0
-rrp_learner_eco,exceptions,1
-rrp_learner_eco,hold_slack_ns,0.009323
+rrp_learner_eco,exceptions,2
+rrp_learner_eco,hold_slack_ns,0.0101
 rrp_learner_eco,period_ns,1
-rrp_learner_eco,power_mw,72.065
-rrp_learner_eco,setup_slack_ns,0.053514
-rrp_learner_eco,synth_cells,12382
-rrp_learner_eco,timed_endpoints,11198
-rrp_learner_eco,wire_length_um,327849
+rrp_learner_eco,power_mw,69.0984
+rrp_learner_eco,setup_slack_ns,0.055903
+rrp_learner_eco,synth_cells,11686
+rrp_learner_eco,timed_endpoints,11284
+rrp_learner_eco,wire_length_um,333289
 rrp_top,bench_lane_mfps,333.3
 rrp_top,bench_latency_max_cycles,9
 rrp_top,cell_area_um2,5607.47
@@ -73,16 +73,16 @@ rrp_top,timed_endpoints,31464
 rrp_top,wire_length_um,1.40078e+06
 rrp_top_eco,bench_lane_mfps,333.3
 rrp_top_eco,bench_latency_max_cycles,9
-rrp_top_eco,cell_area_um2,4953.38
-rrp_top_eco,core_area_um2,159711
+rrp_top_eco,cell_area_um2,5607.47
+rrp_top_eco,core_area_um2,159590
 rrp_top_eco,die_area_um2,160156
 rrp_top_eco,excepted_endpoints,1962
-rrp_top_eco,exceptions,9
-rrp_top_eco,hold_slack_ns,0.012069
+rrp_top_eco,exceptions,10
+rrp_top_eco,hold_slack_ns,0.005708
 rrp_top_eco,max_delays_ns,1
 rrp_top_eco,period_ns,1
-rrp_top_eco,power_mw,377.024
-rrp_top_eco,setup_slack_ns,0.071593
-rrp_top_eco,synth_cells,14534
-rrp_top_eco,timed_endpoints,31294
-rrp_top_eco,wire_length_um,1.33697e+06
+rrp_top_eco,power_mw,365.97
+rrp_top_eco,setup_slack_ns,0.01492
+rrp_top_eco,synth_cells,13789
+rrp_top_eco,timed_endpoints,31464
+rrp_top_eco,wire_length_um,1.40078e+06
