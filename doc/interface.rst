@@ -239,6 +239,9 @@ Queue depths
 
 ``qd_valid`` writes ``qd_depth`` as the depth of class ``qd_class`` of
 server port ``qd_port`` (lane ``qd_port``). Depths are 0 after a core reset.
+An update sent while ``rst_n`` is low, or in the few cycles after it rises
+before the reset has passed its synchronizer, is dropped. An update sent
+once ``dscN_ready`` is high is always taken.
 A descriptor transferred in the cycle of an update or later is admitted
 against the new depth. One transferred up to three cycles earlier may see
 either value.

@@ -442,7 +442,11 @@ Rates
      - 4,096 slots, 12.3 us
 
 A learner ring table access comes first among maintenance steps, and each
-one adds a slot to a running walk. A walk is either an aging sweep or a flush,
+one adds a slot to a running walk.
+
+A move token bucket gains its token in phase 1 of a refill slot, and a move
+spends one in phase 2, so a refill and a take never meet in one cycle and
+the bucket needs no rule for both. A walk is either an aging sweep or a flush,
 and changes at most one master row a slot.
 
 Refresh
@@ -876,6 +880,13 @@ wire what the partitions leave.
      - 6.0 ns (60% of 10 ns) on ``scan_in`` and ``scan_out``
      - 0
      - 200 ps
+
+Each partition registers its ``rst_n`` once, and that register resets the
+valid outputs (``res_valid``, ``lrn_valid``, ``rpl_west_valid``,
+``rpl_east_valid``, ``cfg_rsp_valid``) and ``init_done``. They are low from
+the second rising edge at which ``rst_n`` is low up to and including the
+first edge at which it is high again, so the top reads no valid output of a
+partition while its own registers are in reset.
 
 ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not timed in
 ``func``. ``make handoff`` writes this table's figures, read from the
