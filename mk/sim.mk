@@ -29,15 +29,17 @@ $(BENCH_BIN): $(BENCH_SOURCES)
 	  --Mdir $(BENCH_DIR)/obj -o rrp_tb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
-# A run passes when its last line before the simulator's own closing lines is BENCH PASS.
+# A run passes when it ends with status 0 and its last line before the simulator's own closing
+# lines is BENCH PASS.
 bench: $(BENCH_BIN) $(CASE_FILES)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  start=$$(date +%s%N); \
 	  timeout 600 $(BENCH_BIN) +test=$$test +period_ns=1 > $(BENCH_DIR)/$$test.log 2>&1; \
+	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
 	    printf '%-14s pass  %6d ms\n' $$test $$milliseconds; \
 	  else \
 	    printf '%-14s FAIL  %6d ms  %s\n' $$test $$milliseconds $(BENCH_DIR)/$$test.log; failed=$$((failed + 1)); \

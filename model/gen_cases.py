@@ -4,7 +4,7 @@ import argparse
 import pathlib
 import random
 
-from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE, OP_CORE_RESET
+from bench_script import Script, mac_in_set, ALLOW_DONE, ALLOW_ERROR, ALLOW_BUSY, ALLOW_NONE, OP_CORE_RESET, OP_QD
 from rrp_model import (
     LANES, WAYS, SETS, STOP_LEARNER, STOP_TOP, MASK32, MASK64, set_hash, KIND_UNICAST, KIND_HAIRPIN, KIND_FLOOD,
     LANE_CTRL, LANE_STATUS, LANE_THRESH, LANE_CNT_ACCEPTED, LANE_CNT_UNICAST, LANE_CNT_HAIRPIN, TABLE_FLOOD,
@@ -12,7 +12,8 @@ from rrp_model import (
     LEARNER_CTRL, LEARNER_STATUS, LEARNER_AGE_PERIOD, LEARNER_MOVE_REFILL, LEARNER_MOVE_DEPTH,
     LEARNER_FLUSH, LEARNER_CNT_EVENTS, LEARNER_CNT_DROPPED, LEARNER_CNT_MOVE_LIMITED, LEARNER_CNT_SET_FULL,
     LEARNER_CNT_AGED, LEARNER_CNT_STATIC_BLOCKED, CMD_ADD_STATIC, CMD_READ_MASTER, TOP_ID, TOP_STATUS, TOP_CNT_RES0, TOP_CNT_RES1,
-    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW, LEARN_REFRESH, Entry)
+    FLUSH_PORT, FLUSH_FID, FLUSH_ALL, LearnEvent, LEARN_NEW, LEARN_REFRESH, Entry, AGE_INVALID, AGE_VALID, AGE_HIT,
+    AGE_STATIC)
 
 GENERATOR = "model/gen_cases.py"
 BROADCAST = 0xFFFF_FFFF_FFFF
@@ -798,6 +799,70 @@ def test_static_aging(script):
         probe(script, mac, lanes=[number % LANES])
     script.drain()
 
+    # a sweep over sets whose way 8, the even way of row 4, holds each age code: valid, valid and hit,
+    # static, and invalid beside a static or a hit way 9. Ways 0 to 7 are learned first and ways 8 and 9
+    # one at a time, so that the victim order puts each station into the way of its number.
+    script.note(4)
+    master = script.model.learner.master
+    quiet = [index for index in range(SETS) if not any(master[index])]
+    valid_set, hit_set, static_set, empty_static, empty_hit = quiet[:5]
+    members = {index: [mac_in_set(index, FID_A, 0x7E00 + 0x10 * number + way) for way in range(10)]
+               for number, index in enumerate(quiet[:5])}
+    home_ports = [20 + way % 8 for way in range(10)]
+
+    def fill(index, statics=(), deleted=None):
+        entries = list(zip(members[index], home_ports))
+        learn(script, entries[:8], lanes=[0, 1, 2, 3])
+        for way in (8, 9):
+            if way in statics:
+                script.static(FID_A, *entries[way])
+                script.settle()
+            else:
+                learn(script, [entries[way]])
+        if deleted is not None:
+            script.static(FID_A, members[index][deleted], home_ports[deleted], delete=True)
+            script.settle()
+
+    def sweep_once():
+        script.wr(STOP_LEARNER, LEARNER_CTRL, 1)
+        wait_sweep(script)
+        script.wr(STOP_LEARNER, LEARNER_CTRL, 0)
+        script.rsync()
+        script.model.learner.sweep()
+
+    script.wr(STOP_LEARNER, LEARNER_AGE_PERIOD, 3000)
+    fill(valid_set)
+    fill(empty_static, statics=(8, 9), deleted=8)
+    sweep_once()
+    for way in (1, 9):
+        script.dsc(way % LANES, station(0x6FF), members[valid_set][way], VID_A, 0, home_ports[way])
+    fill(hit_set)
+    fill(static_set, statics=(8,))
+    fill(empty_hit, statics=(8,), deleted=8)
+    script.settle()
+    assert [learner.age[index][8] for index in quiet[:5]] == [AGE_VALID, AGE_HIT, AGE_STATIC, AGE_INVALID, AGE_INVALID]
+    present = {mac for index in quiet[:5] for mac in members[index] if learner.find(FID_A, mac) is not None}
+    sweep_once()
+    script.rd(STOP_LEARNER, LEARNER_CNT_AGED)
+    for index in quiet[:5]:
+        script.check_tables(index, [0, 7, 8, 9])
+    for number, mac in enumerate(mac for index in quiet[:5] for mac in members[index]):
+        probe(script, mac, lanes=[number % LANES])
+    script.drain()
+
+    # the aged stations are learned again into their own ways, and new ones take the empty way 8
+    aged = [(mac, home_ports[way]) for index in quiet[:5] for way, mac in enumerate(members[index])
+            if mac in present and learner.find(FID_A, mac) is None]
+    learn(script, aged, lanes=[0, 1, 2, 3])
+    newcomers = [(mac_in_set(index, FID_A, 0x7E80 + number), 30 + number)
+                 for number, index in enumerate((empty_static, empty_hit))]
+    learn(script, newcomers, lanes=[0, 1])
+    for index in quiet[:5]:
+        script.check_tables(index, [8])
+    for number, (mac, _) in enumerate(aged + newcomers):
+        probe(script, mac, lanes=[number % LANES])
+    script.drain()
+
     check_learner_counters(script)
     check_lane_counters(script)
     script.end()
@@ -1335,6 +1400,17 @@ def core_reset_with_depths(script, last, pcp, depth, length_ps=16000, offset_ps=
     script.wait_ready()
 
 
+def core_reset_through_depths(script, last, pcp, depth, length_ps=36000, offset_ps=600):
+    """A core reset with a depth update in each of its cycles, every lane and class in turn, and two to
+    lane last, classes pcp and pcp + 1, before the reset synchronizer releases. The reset drops them all."""
+    script.emit(OP_CORE_RESET, flags=2, count=length_ps, low=(depth << 48) | (last << 36) | (pcp << 32) | offset_ps)
+    script.model.core_reset()
+    for lane in range(LANES):
+        for pcp_index in range(8):
+            script.model.depth_update(lane, pcp_index, depth, in_reset=True)
+    script.wait_ready(ring_cycles=0)
+
+
 # Frames of each lane's stream in step 6. Lanes 0 and 2 fill res0 and lanes 1 and 3 res1, so each
 # slot counts 132,000 results (0x2_03A0) and more.
 COUNTER_FRAMES = 66_000
@@ -1462,6 +1538,38 @@ def test_core_reset(script):
     check_lane_counters(script)
     script.core_reset()
     result_counters()
+    check_lane_counters(script)
+
+    # depth updates in every cycle of a core reset and up to the release of its synchronizer, at or
+    # above the threshold written after it: every class is admitted as with depth 0. An update sent
+    # in the first cycles of ready is taken, and only its class floods.
+    script.note(7)
+    threshold = 0x40
+
+    def admission_on():
+        with script.parallel():
+            for lane in range(LANES):
+                script.wr(lane, LANE_CTRL, 1, nowait=True)
+                for pcp in range(8):
+                    script.wr(lane, LANE_THRESH + pcp, threshold, nowait=True)
+        script.rsync()
+
+    for last in range(LANES):
+        for lane in range(LANES):
+            for pcp in range(8):
+                script.qd(lane, pcp, 0xFFFF)
+        first_class = (3 * last + 1) % 8
+        taken_class = (first_class + 4) % 8
+        depth = threshold if last % 2 else 0xFFFF
+        core_reset_through_depths(script, last, first_class, depth, offset_ps=(last * 370 + 150) % 1000)
+        script.model.depth_update(last, taken_class, threshold)
+        script.emit(OP_QD, low=(threshold << 5) | (taken_class << 2) | last)
+        # the ring side sees init done some ring cycles after ready rises
+        script.wait(24)
+        standard_config(script)
+        learn(script, [home])
+        admission_on()
+        hairpins()
     check_lane_counters(script)
     script.end()
 

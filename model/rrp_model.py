@@ -371,6 +371,12 @@ class Model:
         import copy
         return copy.deepcopy(self)
 
+    # QUEUE DEPTHS
+    def depth_update(self, port, pcp, depth, in_reset=False):
+        """An update sent while the core reset is on, or before it has left its synchronizer, is dropped."""
+        if not in_reset:
+            self.lanes[port].depth[pcp] = depth & 0xFFFF
+
     # REGISTER ACCESS
     def ring(self, stop, write, addr, data):
         """Returns (status, read data, mask of the bits the specification defines)."""

@@ -129,6 +129,24 @@ class Learning(unittest.TestCase):
         model.learner.flush(FLUSH_PORT, 4, 0)
         self.assertEqual(model.lookup(1, STATION).port, 4)
 
+    def test_sweep_over_every_code(self):
+        model = configured()
+        index = 0x52
+        macs = [mac_in_set(index, 1, number) for number in range(10)]
+        for mac in macs[:8]:
+            model.learner.process(LearnEvent(LEARN_NEW, 1, mac, 2))
+        model.learner.add_static(1, macs[8], 3)
+        model.learner.process(LearnEvent(LEARN_NEW, 1, macs[9], 2))
+        model.learner.delete_static(1, macs[8])
+        model.learner.sweep()
+        model.learner.add_static(1, macs[8], 3)
+        model.learner.refresh(LearnEvent(LEARN_REFRESH, 1, macs[9], 2))
+        self.assertEqual(model.learner.age[index][7:10], [AGE_VALID, AGE_STATIC, AGE_HIT])
+        model.learner.sweep()
+        self.assertEqual(model.learner.age[index][7:10], [AGE_INVALID, AGE_STATIC, AGE_VALID])
+        self.assertEqual(model.learner.counters[LEARNER_CNT_AGED], 8)
+        self.assertEqual([model.learner.find(1, mac) for mac in macs[7:]], [None, 8, 9])
+
     def test_strict_send_refuses_a_race(self):
         model = configured()
         model.send(0, Descriptor(STATION, OTHER, 10, 0, 3, 1))
@@ -202,6 +220,20 @@ class Registers(unittest.TestCase):
         model = configured()
         for addr in (LEARNER_FLUSH, TBL_CMD):
             self.assertEqual(model.ring(STOP_LEARNER, False, addr, 0), (0, 0, MASK32))
+
+    def test_depth_updates_in_reset_are_dropped(self):
+        model = configured()
+        model.learner.process(LearnEvent(LEARN_NEW, 1, STATION, 5))
+        lane = model.lanes[1]
+        lane.relay_en = 1
+        lane.thresh[4] = 0x40
+        model.depth_update(1, 4, 0x40, in_reset=True)
+        self.assertEqual(lane.depth[4], 0)
+        self.assertEqual(model.decide(1, Descriptor(STATION, OTHER | 1 << 40, 10, 4, 5, 7))[0].kind, KIND_HAIRPIN)
+        model.depth_update(1, 4, 0x1_0040)
+        self.assertEqual(lane.depth[4], 0x40)
+        self.assertEqual(model.decide(1, Descriptor(STATION, OTHER | 1 << 40, 10, 4, 5, 7))[0].kind, KIND_FLOOD)
+        self.assertEqual([other.depth for other in model.lanes if other is not lane], [[0] * 8] * 3)
 
 
 if __name__ == "__main__":

@@ -119,23 +119,27 @@ module rrp_learner_tb;
   int unsigned cycle = 0;
   string activity = "reset";
 
+  // A failing run ends with a nonzero status as well as its BENCH FAIL line.
+  function automatic void bench_fail(string reason);
+    $display("BENCH FAIL");
+    $fatal(1, "%s", reason);
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR at cycle %0d (%s): %s", cycle, activity, message);
     if (errors >= ERROR_LIMIT) begin
       $display("too many errors");
-      $display("BENCH FAIL");
-      $finish;
+      bench_fail($sformatf("stopped after %0d errors", errors));
     end
   endfunction
 
   function automatic void finish_bench();
     $display("%s: %0d cycles, %0d replica writes, %0d errors", test_name, cycle, replica_writes, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
+    if (errors != 0) begin
+      bench_fail($sformatf("%0d errors", errors));
     end
+    $display("BENCH PASS");
     $finish;
   endfunction
 
@@ -143,8 +147,7 @@ module rrp_learner_tb;
     cycle <= cycle + 1;
     if (cycle > CYCLE_LIMIT) begin
       $display("watchdog: %s has not finished after %0d cycles (%s)", test_name, CYCLE_LIMIT, activity);
-      $display("BENCH FAIL");
-      $finish;
+      bench_fail("watchdog");
     end
   end
 

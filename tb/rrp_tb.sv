@@ -19,6 +19,7 @@ module rrp_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int RESPONSE_LIMIT = 5000;
   localparam int RING_RELEASE_EDGES = 2;      // the ring side's reset synchronizer
+  localparam int CORE_RELEASE_EDGES = 2;      // the core reset synchronizer releases two edges after rst_n rises
   localparam int CORE_DROP_RING_CYCLES = 12;  // flits already on their way, plus the stops' synchronizers
 
   localparam int OP_DSC = 1;
@@ -143,13 +144,18 @@ module rrp_tb;
   int unsigned cycle = 0;
   logic finished = 1'b0;
 
+  // A failing run ends with a nonzero status as well as its BENCH FAIL line.
+  function automatic void bench_fail(string reason);
+    $display("BENCH FAIL");
+    $fatal(1, "%s", reason);
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
     if (errors >= ERROR_LIMIT) begin
       $display("too many errors");
-      $display("BENCH FAIL");
-      $finish;
+      bench_fail($sformatf("stopped after %0d errors", errors));
     end
   endfunction
 
@@ -867,6 +873,24 @@ module rrp_tb;
     qd_depth = 16'(($urandom));
   endtask
 
+  // A depth update in every cycle of a core reset, to each lane and class in turn, then to lane last
+  // in the cycles before the reset synchronizer releases. All of them must be dropped.
+  task automatic depths_through_reset(logic [1:0] last, logic [2:0] class_index, logic [15:0] depth);
+    int unsigned step;
+    step = 0;
+    @(negedge clk);
+    while (!rst_n || release_edges < CORE_RELEASE_EDGES) begin
+      qd_valid = 1'b1;
+      qd_port = rst_n ? last : 2'(step);
+      qd_class = rst_n ? class_index + 3'(release_edges) : 3'(step / 4);
+      qd_depth = depth;
+      step++;
+      @(negedge clk);
+    end
+    qd_valid = 1'b0;
+    qd_depth = 16'(($urandom));
+  endtask
+
   task automatic wait_init();
     @(negedge clk);
     while (!running) begin
@@ -933,6 +957,11 @@ module rrp_tb;
           if (command[304]) begin
             fork
               depths_in_reset(command[37:36], command[34:32], command[63:48]);
+            join_none
+          end
+          if (command[305]) begin
+            fork
+              depths_through_reset(command[37:36], command[34:32], command[63:48]);
             join_none
           end
           #(command[299:268] / 1000.0);
@@ -1008,11 +1037,10 @@ module rrp_tb;
       $display("FIGURE latency_max_cycles %0d", latency_max);
     end
     $display("%0d commands, %0d cycles, %0d errors", pc, cycle, errors);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
+    if (errors != 0) begin
+      bench_fail($sformatf("%0d errors", errors));
     end
+    $display("BENCH PASS");
     $finish;
   endfunction
 
@@ -1021,8 +1049,7 @@ module rrp_tb;
     if (!finished && cycle - progress > STALL_LIMIT) begin
       $display("watchdog: command %0d (op %0d) has not finished after %0d cycles", pc, script[pc][319:312],
                STALL_LIMIT);
-      $display("BENCH FAIL");
-      $finish;
+      bench_fail("watchdog");
     end
   end
 
