@@ -291,3 +291,23 @@ route, DRC in router markers. Area is the standard-cell area.
      - 
      - 0
      - 5,608
+   * - 11
+     - 355ef3b
+     - ``rrp_top``
+     - release run on the clean run's layout; 29 pass, fails only ir (tool row); record 17 of 17
+     - +14.9 (sign-off)
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 5,608
+   * - 11
+     - 1052144
+     - ``rrp_top_eco``
+     - release run on the clean run's layout, newer bench; 30 pass (frozen 5 of 5), fails only ir (tool row); record 17 of 17
+     - +14.9 (sign-off)
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 5,608
