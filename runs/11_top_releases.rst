@@ -164,9 +164,33 @@ operation (it adds SRAM reads and loads compare registers whose result no
 write uses). These and the token hold, the empty queue's read and master
 row 5's read enable are taken as equivalent without a proof.
 
+Partition releases on the newer bench
+-------------------------------------
+
+After the tops, the frozen partitions were run again as releases at
+a939690 (bench as at 1052144), 14 jobs each, one after the other, in their
+own output folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release run
+     - setup, hold (ps)
+     - mutants, all / control
+   * - ``rrp_lane``
+     - SIGNOFF PASS, 28 checks, record compared with no figure missing
+     - +31.4, +9.0
+     - 90% / 95%
+   * - ``rrp_learner``
+     - SIGNOFF PASS, 28 checks, record compared with no figure missing
+     - +55.9, +10.1
+     - 90% (27 of 30, top-level bench alone) / 80%
+
 Not run
 -------
 
-- The frozen partitions were not run whole again on the newer bench.
-  Their function checks above were.
+- The frozen top's release ran on the bench of 355ef3b, before the two new
+  checks. Its function checks on the newer bench were run with ``--only``
+  (above), and the ECO top's release ran on it.
 - No layout changed, so no layout or own check was run again.
