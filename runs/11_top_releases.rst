@@ -190,7 +190,7 @@ own output folders:
 Not run
 -------
 
-- The frozen top's release ran on the bench of 355ef3b, before the two new
-  checks. Its function checks on the newer bench were run with ``--only``
+- The frozen top's release ran on the bench of 355ef3b (that of dacecc7),
+  before the two checks of 1052144. Its function checks on the newer bench were run with ``--only``
   (above), and the ECO top's release ran on it.
 - No layout changed, so no layout or own check was run again.
