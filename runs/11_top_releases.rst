@@ -187,10 +187,15 @@ own output folders:
      - +55.9, +10.1
      - 90% (27 of 30, top-level bench alone) / 80%
 
+The frozen top was then run as a release once more at eafb64d, on the
+newer bench (14 jobs, 03:04 to 04:23 UTC, deck check 4,701 s). It gave the
+same verdict: SIGNOFF FAIL, 29 checks pass, only ``ir`` fails (VSS
+7.1083%, VDD 3.2203%), record 17 of 17, setup +14.9 ps, hold +5.7 ps,
+365.92 mW, mutants 100% / 85%, lines 99.81%, branches 99.22%.
+
 Not run
 -------
 
-- The frozen top's release ran on the bench of 355ef3b (that of dacecc7),
-  before the two checks of 1052144. Its function checks on the newer bench were run with ``--only``
-  (above), and the ECO top's release ran on it.
+- The ECO partitions' releases (dacecc7) were not run again on the newer
+  bench, and their function checks were not run on it with ``--only``.
 - No layout changed, so no layout or own check was run again.

@@ -311,3 +311,13 @@ route, DRC in router markers. Area is the standard-cell area.
      - 
      - 0
      - 5,608
+   * - 11
+     - eafb64d
+     - ``rrp_top``
+     - release run again, newer bench; 29 pass, fails only ir (tool row); record 17 of 17
+     - +14.9 (sign-off)
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 5,608
