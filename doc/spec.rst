@@ -207,6 +207,17 @@ The top's own register tree takes 13 levels across the die, so its mean
 rose from 527 ps, and the boundary paths still share only the clock pin
 with the partitions.
 
+The ring stops' gates hang on the ``ring_clk`` tree like its registers, so
+the registers behind a gate come its delay and its own branch later, 45 to
+63 ps after the free ring registers at SS. Each gate that is more than 12 ps
+late is joined to a higher buffer of the same tree, the one whose arrival
+lies about that lateness earlier than the gate's own pin. The gated and free
+ring registers keep their common path, and the ring's mean arrival stays
+where it was. A separate root for the ring gates, balanced by delay in front
+of the free registers, raised the mean by 91 ps and cut the common path, so
+that the paths between free and gated ring registers took about 170 hold
+cells.
+
 Resets
 ------
 
@@ -517,7 +528,14 @@ Scan replaces every flop but the synchronizer stages. There are 25 chains:
 - one on ``ring_clk`` in the top
 
 Chains are stitched by location after the first global placement, and no
-chain ends on a synchronizer's first stage. Every clock gate takes
+chain ends on a synchronizer's first stage. Once the tree is built, each of
+the top's five chains keeps its flops, and so its length, ends and polarity,
+and is ordered again by clock arrival at FF. The flops of one clock group
+(one gate copy, or the free registers) stand together, the groups keep the
+order of their flops along the placed chain, the leaves of a group follow
+from the latest mean arrival to the earliest, and the flops of a leaf keep
+their placed order. Each hop then runs within a leaf or from a later leaf to
+an earlier one, except where the chain passes to the next group. Every clock gate takes
 ``scan_en`` on its test enable. Shift therefore opens every gate and clocks
 every flop, chains pass between gated and free flops with no lockup, and in
 capture the functional enables stay in control, so that the scan patterns
@@ -542,7 +560,10 @@ inverter or a register. At the top the scan chain ends that run straight to
 a partition's pin get a buffer too. Hold is repaired in both modes, but in
 ``shift`` only at the scan inputs, because that mode's setup is timed at the
 shift period and a hold buffer there could spend the functional setup
-slack of a data input.
+slack of a data input. Every other end (data inputs, output ports, partition
+pins and gate enables) has the same hold check in both modes, since the
+tree, the uncertainty and the port budgets are the same and ``test_mode``
+steers nothing, so the ``func`` repair covers it.
 
 Floorplan
 ---------
@@ -711,6 +732,94 @@ Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 30 ps of uncertainty. Hold is checked at SS and FF with 10 ps. The SRAM arcs
 take a 10% derate because their views are typical only, which puts read data
 about 240 ps after the clock.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+The top's hold cells are derived group by group, from the sign-off
+parasitics of the clean layout of 20d7b79 (run record 10) at FF, where hold
+binds on every group below. For each end, the hold slack less the delay of
+its own delay cells gives the hold that the end needs. One ``HB4xp67`` gives
+about 36 ps at FF and 73 ps at SS, so a group's floor is its needs rounded up
+to whole cells of that size.
+
+A port path counts from the reference pin, the register nearest the mean
+arrival, and the timer gives it no credit for the tree that the reference
+pin and the capture flop share (the report of ``pkt_in[523]`` shows a
+reconvergence credit of 0 although both paths share the tree down to its
+third level, 164 ps early and 187 ps late). So an input register at the pins
+needs the late capture latency less the early reference latency, the 10 ps
+of uncertainty and its hold time. At FF the derates open the reference pin
+to 344 ps early and 394 ps late around the mean of 369 ps, which makes about
+25 + 25 + 10 - 6 = 54 ps for a register at the mean. An output needs the late
+reference latency and 10 ps less the early launch latency and the flop's
+clock-to-output of about 30 ps, and every output port met that with 33 ps or
+more to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ends
+     - need at FF, ps
+     - floor, cells
+   * - ``pkt_in`` to packet stage 1
+     - 1,088
+     - 54 to 72
+     - 2 a bit, 2,176
+   * - ``dsc0_data``, ``dsc1_data`` to ``u_west``
+     - 320
+     - 31 to 59
+     - 1 or 2 a bit, about 540
+   * - ``dsc2_data``, ``dsc3_data`` to ``u_west``
+     - 320
+     - at most 12 (4 ends)
+     - 4
+   * - ``qd_*`` to ``u_qd``
+     - 21
+     - 24 to 38 (SS binds, 60 to 89 at SS)
+     - 2 a bit, about 30
+   * - ``ring_in_data`` to the ring stops
+     - 104
+     - at most 39 (8 ends)
+     - about 10
+   * - output ports
+     - 1,310
+     - none
+     - 0
+   * - partition outputs to top registers
+     - 571
+     - at most 12 (lane 3, 102 ends)
+     - about 105
+   * - top registers to top registers (D)
+     - 434 in ``u_merge`` and the stops
+     - at most 20 (about 130 ends)
+     - about 130
+   * - scan hops (SI) with chains ordered by clock arrival
+     - 5,250
+     - none within a leaf or from a later leaf to an earlier one
+     - one a change of clock group, at most about 100
+
+The sum of the floors is about 3,100 cells, under the target of 6,000 hold
+cells, so that target stands.
+
+Moving a port register off the mean moves its need. One cell a bit on
+``pkt_in`` would need the stage 1 registers about 26 ps earlier at FF, which
+is about 42 ps at SS. With their own spread of 12 ps at SS that leaves no
+room inside the 50 ps that the port skew check allows, and the same hold
+would then fall on the hop from stage 1 to stage 2. So the port registers
+stay at the mean.
+
+Before this derivation the top carried 11,063 hold cells. Most of the excess
+came from the repair itself, which by default also pads ends that already
+meet its 5 ps margin. At global route 15 ends missed the margin and it
+inserted 5,633 cells, 1,434 of them on outputs of stage 3 that need none.
+The flow now pads only the ends that miss the margin, at every stage. The
+queue depth inputs carried five cells (344 ps at SS) and kept 87 ps of hold
+slack at FF for the same reason. Their gated branch (``u_qd.u_gate_update``)
+sits 10.6 ps late at SS and 12.1 ps early at FF, because its branch is built
+of ``BUFx4f`` where the register tree takes ``BUFx12f`` and ``BUFx16f``, so
+SS binds there and the floor is two cells a bit either way.
 
 Station compare
 ~~~~~~~~~~~~~~~
