@@ -10,7 +10,9 @@ SCAN_MACRO_MODELS = $(sort $(wildcard macros/*.v))
 SCAN_BLOCK_LEFS = $(foreach partition,$(PARTITIONS),$(call abstract_lef,$(partition)))
 
 layout_def_of = $(BUILD)/$(1)/$(if $(filter final,$(CHECK_STAGE)),final/final.def,detail_place.def)
-scan_report_of = $(BUILD)/$(1)/reports/scan_chains.rpt
+# The top's chains take a new order once its tree is built, so its final layout follows the order that
+# the clock tree stage reports.
+scan_report_of = $(BUILD)/$(1)/reports/$(if $(and $(filter rrp_top,$(1)),$(filter final,$(CHECK_STAGE))),scan_order.rpt,scan_chains.rpt)
 scan_netlist_of = $(or $(SCAN_NETLIST_$(1)),$(OWNCHECKS_DIR)/$(1)/$(CHECK_STAGE).v)
 scan_block_netlist = $(or $(SCAN_NETLIST_$(2)),$(OWNCHECKS_DIR)/$(1)/$(2)_$(CHECK_STAGE).v)
 scan_lefs_of = $(if $(filter rrp_top,$(1)),$(SCAN_BLOCK_LEFS))

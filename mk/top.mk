@@ -107,7 +107,7 @@ top_script.global_route := flow/top/global_route.tcl
 top_script.detail_route := flow/top/detail_route.tcl
 top_script.hold_eco := flow/top/hold_eco.tcl
 
-top_inputs.cts := $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(top_corner_views)
+top_inputs.cts := flow/top/scan_order.tcl $(TOP_RESULTS)/detail_place.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.global_route := $(TOP_RESULTS)/cts.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.detail_route := $(TOP_RESULTS)/global_route.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.hold_eco := $(TOP_RESULTS)/detail_route.odb $(TOP_RESULTS)/global_route.guide $(call sdc_of,rrp_top) \
@@ -197,6 +197,7 @@ backend-rrp_top: $(TOP_RESULTS)/final/final.gds $(TOP_RESULTS)/final/final.png
 
 $(TOP_RESULTS)/floorplan.def $(TOP_RESULTS)/reports/power_sources.toml: $(TOP_RESULTS)/floorplan.odb ;
 $(TOP_RESULTS)/detail_place.def $(TOP_RESULTS)/reports/scan_chains.rpt: $(TOP_RESULTS)/detail_place.odb ;
+$(TOP_RESULTS)/reports/scan_order.rpt: $(TOP_RESULTS)/cts.odb ;
 
 # FLOORPLAN CHECK
 $(eval $(call content_stamp,$(TOP_RESULTS)/stamps/check.sha,scripts/check_top_floorplan.py flow/top/settings.tcl \

@@ -215,6 +215,7 @@ if {[llength $gate_pins] > 0} {
 }
 puts "clock gates: [llength $gated_nets], [llength $gate_pins] of them on clk"
 
+
 # TREES
 clock_tree_synthesis -clk_nets [concat $tree_nets $gated_nets] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
@@ -317,21 +318,22 @@ proc gated_gap {clock corner} {
 
 # Delay goes in front of the root that is early, then in front of each gate that is still early
 # on its own. A gate's buffer stays only where it brings that gate closer.
-if {[llength $gate_pins] > 0} {
+proc balance_gated_branches {clock register_root gate_root location} {
+  global partition_clock_rounds gate_clock_tolerance block
   for {set round 0} {$round < $partition_clock_rounds} {incr round} {
-    set gap [gated_gap clk slow]
-    puts [format "gate branch round %d: gated registers %.1f ps after the free ones" $round $gap]
+    set gap [gated_gap $clock slow]
+    puts [format "%s gate branch round %d: gated registers %.1f ps after the free ones" $clock $round $gap]
     if {$gap > $gate_clock_tolerance} {
-      add_delay [get_full_name $register_root]/A $root_location
+      add_delay [get_full_name $register_root]/A $location
     } elseif {$gap < -$gate_clock_tolerance} {
-      add_delay [get_full_name $gate_root]/A $root_location
+      add_delay [get_full_name $gate_root]/A $location
     } else {
       break
     }
   }
   set settled {}
   for {set round 0} {$round < 8} {incr round} {
-    set before [group_offsets clk slow]
+    set before [group_offsets $clock slow]
     set added {}
     dict for {group offset} $before {
       if {$group ne "free" && $offset < -$gate_clock_tolerance && $group ni $settled} {
@@ -342,9 +344,9 @@ if {[llength $gate_pins] > 0} {
     if {[dict size $added] == 0} {
       break
     }
-    set after [group_offsets clk slow]
+    set after [group_offsets $clock slow]
     dict for {group buffer} $added {
-      puts [format "gate branch: %s from %.1f to %.1f ps" $group [dict get $before $group] [dict get $after $group]]
+      puts [format "%s gate branch: %s from %.1f to %.1f ps" $clock $group [dict get $before $group] [dict get $after $group]]
       if {abs([dict get $after $group]) >= abs([dict get $before $group])} {
         remove_delay $buffer
         lappend settled $group
@@ -352,6 +354,82 @@ if {[llength $gate_pins] > 0} {
     }
   }
 }
+
+if {[llength $gate_pins] > 0} {
+  balance_gated_branches clk $register_root $gate_root $root_location
+}
+
+# RING GATES
+# The ring stops' gates hang on the ring clock's tree like its registers, so the registers behind a
+# gate come the gate's delay and its own branch later: 45 to 95 ps after the free ring registers at
+# the slow corner. A separate root for the gates, balanced by delay in front of the free registers'
+# root, cost 91 ps of ring insertion delay and the common path between free and gated registers, whose
+# paths then took hold cells. So each gate keeps the shared tree and is joined to a higher buffer of
+# it instead, the one whose arrival lies about the gate's lateness earlier than the gate's own pin.
+proc clock_arrival_at {pin_name clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin_name}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at $pin_name:\n$text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc raise_ring_gates {} {
+  global block gate_clock_tolerance
+  set offsets [group_offsets ring_clk slow]
+  dict for {group offset} $offsets {
+    if {$group eq "free" || $offset <= $gate_clock_tolerance} {
+      continue
+    }
+    set gate [$block findInst $group]
+    set clock_pin [$gate findITerm CLK]
+    set own [clock_arrival_at $group/CLK ring_clk slow]
+    # the buffers above the gate, from its leaf up to the root
+    set net [$clock_pin getNet]
+    set best ""
+    set best_miss $offset
+    for {set level 0} {$level < 32} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [$inst findITerm A]
+      set upper [$input getNet]
+      set earlier [expr {$own - [clock_arrival_at [$inst getName]/A ring_clk slow]}]
+      set miss [expr {abs($offset - $earlier)}]
+      if {$miss < $best_miss} {
+        set best $upper
+        set best_miss $miss
+      }
+      set net $upper
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    # a tree buffer that drove the gate alone goes
+    while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      set driver [[lindex [$old getITerms] 0] getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set next [[$driver findITerm A] getNet]
+      odb::dbNet_destroy $old
+      odb::dbInst_destroy $driver
+      set old $next
+    }
+    estimate_parasitics -placement
+    set after [dict get [group_offsets ring_clk slow] $group]
+    puts [format "ring gate %s: %.1f ps late, joined to %s, now %.1f ps" $group $offset [$best getName] $after]
+  }
+}
+raise_ring_gates
 
 for {set round 0} {$round < $partition_clock_rounds} {incr round} {
   set latest [lindex [lsort -real -decreasing -stride 2 -index 1 [partition_offsets]] 1]
@@ -388,6 +466,18 @@ for {set round 0} {$round < $partition_clock_rounds} {incr round} {
     lappend settled $name
   }
 }
+
+# SCAN ORDER
+# With the tree in place, each of the top's chains is ordered by clock arrival (see scan_order.tcl),
+# at the fast corner, where hold binds, and the new hops get their slew and load repair.
+source [file join [file dirname [info script]] scan_order.tcl]
+set top_chains {}
+dict for {number clock} $scan_chain_clocks {
+  lappend top_chains $number $clock
+}
+::scan_order::reorder $top_chains fast $results/reports/scan_order.rpt
+estimate_parasitics -placement
+repair_design
 
 # TIMED REGISTERS
 set timed_report $results/reports/cts_timed_registers.rpt

@@ -111,24 +111,52 @@ proc slack_lines {mode} {
 # One of them replaces about four small buffers on a scan hop.
 #
 # In shift mode a scan flop captures its scan input alone, and that mode's setup checks run at the
-# shift period, so a hold buffer that shift mode put on a data input would be free to spend the
-# functional setup slack. There only the scan inputs are repaired; the data inputs get their hold
-# repair in func mode, against func setup. The exception lives in the flow alone.
+# shift period, so a hold buffer that shift mode put on any other end would be free to spend the
+# functional setup slack. There only the scan inputs are repaired, as the specification's section
+# Scan states; every other end (data inputs, output ports, partition pins, clock gate enables) gets
+# its hold repair in func mode, against func setup, and its hold checks are the same in both modes.
+# The exceptions live in the flow alone and are taken back after the repair.
+#
+# Options of the router's own repair command come from the tool settings (hold_repair_options).
+set ::hold_repair_options {}
+
+# The ends that shift-mode repair leaves alone: every register input but the scan inputs and
+# clocks, the output ports, the partitions' input pins and the clock gates' enables.
+proc shift_hold_exempt_ends {} {
+  set ends [all_outputs]
+  foreach register [all_registers -edge_triggered] {
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni {SI CLK}} {
+        lappend ends $pin
+      }
+    }
+  }
+  foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
+    lappend ends [get_pins [get_full_name $inst]/ENA]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend ends {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    }
+  }
+  return $ends
+}
+
 proc hold_repair {} {
   global hold_cells hold_margin
-  set scan_flops {}
+  set exempt {}
   if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "shift"} {
-    set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
-    if {[llength $scan_flops] == 0} {
+    set exempt [shift_hold_exempt_ends]
+    if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]] == 0} {
       error "no scan flops found"
     }
-    set_disable_timing -from CLK -to D $scan_flops
+    set_false_path -hold -to $exempt
   }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
   set_dont_use $hold_cells
-  if {[llength $scan_flops] > 0} {
-    unset_disable_timing -from CLK -to D $scan_flops
+  if {[llength $exempt] > 0} {
+    unset_path_exceptions -hold -to $exempt
   }
 }
 
