@@ -226,6 +226,33 @@ def main():
                     kinds.add("logic")
             return kinds
 
+        def logic_source(name):
+            # the nearest register, port or partition behind a gate, breadth first
+            frontier = [name]
+            seen = {name}
+            for _ in range(8):
+                found = []
+                following = []
+                for gate in frontier:
+                    for pin, net in pins_of[gate].items():
+                        if directions.get(masters[gate], {}).get(pin) != "INPUT":
+                            continue
+                        for kind, driver, _ in drivers.get(net, []):
+                            if kind == "port":
+                                found.append("port " + port_group(driver))
+                            elif kind == "inst" and driver not in seen:
+                                seen.add(driver)
+                                if FLOP.match(masters[driver]):
+                                    found.append("flop " + instance_group(driver))
+                                elif masters[driver].startswith("rrp_"):
+                                    found.append("partition " + driver.lstrip("\\"))
+                                else:
+                                    following.append(driver)
+                if found:
+                    return sorted(found)[0]
+                frontier = following
+            return "unknown"
+
         def start_of(net):
             for _ in range(10000):
                 found = drivers.get(net, [])
@@ -243,7 +270,7 @@ def main():
                     return "flop " + instance_group(name)
                 if masters[name].startswith("rrp_"):
                     return "partition " + name.lstrip("\\")
-                return "logic " + instance_group(name)
+                return "logic from " + logic_source(name)
             raise Fail("a buffer loop through net %s" % net)
 
         by_end = collections.Counter()
