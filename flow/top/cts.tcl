@@ -359,6 +359,30 @@ if {[llength $gate_pins] > 0} {
   balance_gated_branches clk $register_root $gate_root $root_location
 }
 
+# LATE OUTPUT REGISTERS
+# The packet bus's output registers take one delay buffer in front of each of their leaves. Sign-off
+# credits an output's hold with the tree that its launch shares with the reference register, but the
+# chip's capture register shares only the clock pin, and the flat check, whose reference register
+# stands in a lane, gives no credit. Without it the stage 3 outputs met hold by 2 ps less than 0 there.
+# The delay gives them about 9 ps at FF, and the hop from stage 2 has far more than that to spare.
+set late_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match $late_output_registers [$inst getName]]} {
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$leaf eq "NULL"} {
+      error "output register [$inst getName] has no clock driver"
+    }
+    dict set late_leaves [[$leaf getInst] getName] 1
+  }
+}
+if {[dict size $late_leaves] == 0} {
+  error "no output registers match $late_output_registers"
+}
+foreach leaf [dict keys $late_leaves] {
+  add_delay $leaf/A [location_of [[$block findInst $leaf] findITerm A]]
+}
+puts "late output registers: [dict size $late_leaves] leaves behind a delay buffer"
+
 # RING GATES
 # The ring stops' gates hang on the ring clock's tree like its registers, so the registers behind a
 # gate come the gate's delay and its own branch later: 45 to 95 ps after the free ring registers at

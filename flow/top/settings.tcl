@@ -143,6 +143,9 @@ set gate_clock_tolerance 12
 # A gate's flops are split by a grid of this many um, and each square gets a copy of the gate.
 set gate_clone_span 80
 
+# Registers whose leaves sit one delay buffer late, for the hold of the outputs that they drive.
+set late_output_registers {u_pkt_stage3.*}
+
 # TIMING REPAIR
 # From the clock tree on, repairs estimate wires by the kit's average over all layers. Timing on M6
 # and M7 alone missed the column logic by 200 to 400 ps at global route.
