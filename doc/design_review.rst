@@ -426,3 +426,75 @@ so the rows on the trunk and the top's matching stay open.
      - Corrected in the plan.
      - None needed.
 
+
+Review of the top's hold plan
+-----------------------------
+
+A reviewer with only the requirements and the plan (the top's hold cells by
+group, the scan order by clock arrival, the shift-mode repair at the scan
+inputs, the ring gates joined higher in their tree, the port registers at
+the mean) recomputed the port floors, the scan rules and the targets. Padding
+only the ends that miss the margin, the chain lengths and parity, the shift
+setup, the packet input floor of two cells a bit and the rejected separate
+ring root all recompute. Each fault below was worked against the layout; two
+did not hold up there, and the table says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - **The shift-only exemption could hide ends that func never checks**,
+       such as the partitions' 20 scan inputs and the scan outputs, whose
+       ports carry only a setup exception in ``func``.
+     - serious
+     - None needed: ``func`` keeps the hold checks of both (only setup is
+       cut from ``scan_in`` and to ``scan_out``), and the 20 partition scan
+       inputs showed the same hold slack in both modes, 25.0 to 65.2 ps at
+       FF.
+     - Record 13 (both modes timed pin by pin); sign-off slack in
+       ``shift``.
+   * - **A new order moves the chain ends and each flop's polarity**, so a
+       synchronizer's first stage could end a chain and patterns built from
+       the old order load flops inverted.
+     - moderate
+     - Synchronizer stages are not scan flops, so none can end a chain. The
+       new order is written as the clock tree stage's chain report, which
+       the scan shift simulation of the final layout traces and follows.
+     - Record 13: scan shift simulation, 25 chains, 0 mismatches.
+   * - **The clk insertion delay moves** and the plan called it unchanged;
+       the chip builds to 610 / 454 / 365 ps.
+     - moderate
+     - Measured at sign-off and restated for the release that carries the
+       new top (record 13 gives the figures and the reason).
+     - Record 13: sign-off clocks check at SS, TT and FF.
+   * - **Output ports take no cells by the plan's own sum**: a stage 3
+       register at the mean needs about 17 ps over its clock-to-output.
+     - moderate
+     - Sign-off credits outputs with the shared tree (29 ps on
+       ``pkt_out[5]``) and inputs with none, which the specification now
+       states. The flat check, whose reference register stands in a lane,
+       gives no credit and found the stage 3 outputs 2.1 ps short. Stage 3's
+       leaves now sit one delay buffer (about 9 ps at FF) late.
+     - Record 13: flat timing, both modes and corners.
+   * - **Joining a ring gate higher has no slew check**, and a coarse tree
+       level can overshoot a small lateness.
+     - moderate
+     - A gate moves only to the level that brings it nearest its target,
+       and only if that is nearer than where it stands. Clock pin slew is
+       read at sign-off.
+     - Record 13: sign-off clocks check, slew 37.6 ps at most against 60.
+   * - **The targets do not follow from the floors**: 6,000 hold cells and
+       43,901 placed cells admit about 2,500 padded cells.
+     - minor
+     - The targets are the specification's and stay. The record gives the
+       floors beside the figures reached.
+     - Record 13.
+   * - **The queue depth floor is one cell a bit at FF**, not two.
+     - minor
+     - SS binds there (60 to 89 ps of need against 73 ps for one cell),
+       as the specification now says.
+     - Record 13.

@@ -744,17 +744,30 @@ about 36 ps at FF and 73 ps at SS, so a group's floor is its needs rounded up
 to whole cells of that size.
 
 A port path counts from the reference pin, the register nearest the mean
-arrival, and the timer gives it no credit for the tree that the reference
-pin and the capture flop share (the report of ``pkt_in[523]`` shows a
-reconvergence credit of 0 although both paths share the tree down to its
-third level, 164 ps early and 187 ps late). So an input register at the pins
-needs the late capture latency less the early reference latency, the 10 ps
-of uncertainty and its hold time. At FF the derates open the reference pin
-to 344 ps early and 394 ps late around the mean of 369 ps, which makes about
-25 + 25 + 10 - 6 = 54 ps for a register at the mean. An output needs the late
-reference latency and 10 ps less the early launch latency and the flop's
-clock-to-output of about 30 ps, and every output port met that with 33 ps or
-more to spare.
+arrival. On an input the timer gives no credit for the tree that the
+reference pin and the capture flop share: the report of ``pkt_in[523]``
+shows a reconvergence credit of 0 although both paths share the tree down to
+its third level (164 ps early, 187 ps late). So an input register at the
+pins needs its late capture latency less the early reference latency, plus
+the 10 ps of uncertainty and its hold time. At FF the derates, with the
+slews that they slow, open the reference pin to 344 ps early and 394 ps
+late around its mean of 369 ps, wider than 5% each way. A register at the
+mean then needs about 25 + 25 + 10 - 6 = 54 ps, and the 1,088 packet inputs
+measured 54 to 72 ps. On an output the timer does credit the shared tree
+(29 ps on ``pkt_out[5]``), so an output needs the late reference latency,
+10 ps and less the credit, against the early launch latency, the flop's
+clock-to-output and the path to the port. On ``pkt_out[5]`` that is
+389.7 + 10 - 29.1 = 370.6 ps against 342.6 + 38.5 + 26.2 = 407.3 ps
+without its one delay cell, which leaves 37 ps, and every output port met
+its check with 33 ps or more to spare. That credit rests on the reference
+register: the chip's capture register shares only the clock pin with the
+block, and the flat check, whose reference register stands in a lane, gives
+none. Without the padding that the repair used to add, the stage 3 outputs
+then missed hold there by up to 2.1 ps. So each leaf of stage 3 sits behind
+one delay buffer, about 9 ps at FF and 17 ps at SS, which the outputs gain
+and the hop from stage 2, a wire of about 200 um, gives up. The port skew
+check still has room for it (stage 3 within 25 ps of the mean at SS before
+the delay, against 50 ps).
 
 .. list-table::
    :header-rows: 1
