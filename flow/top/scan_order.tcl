@@ -26,6 +26,16 @@ proc ::scan_order::output_net {inst} {
   return "NULL"
 }
 
+proc ::scan_order::load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc ::scan_order::input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -60,8 +70,14 @@ proc ::scan_order::next_stop {net out_name depth} {
         continue
       }
       set stop [::scan_order::next_stop $behind $out_name [expr {$depth + 1}]]
-      if {$stop ne ""} {
+      if {$stop eq ""} {
+        continue
+      }
+      # A buffer that also drives logic stays where it is: the link lies behind it.
+      if {[::scan_order::load_count $behind] == 1 && [[lindex $stop 1] getNet] eq $behind} {
         lappend found [list [lindex $stop 0] $iterm]
+      } else {
+        lappend found $stop
       }
     }
   }
@@ -139,6 +155,15 @@ proc ::scan_order::move_link {link net} {
   set old [$link getNet]
   if {$old eq $net} {
     return
+  }
+  # Only a scan input, a port, or a buffer that leads to nothing but the chain may move.
+  set step $link
+  while {[string match *dbITerm $step] && [[$step getMTerm] getName] ne "SI"} {
+    set behind [::scan_order::output_net [$step getInst]]
+    if {$behind eq "NULL" || [::scan_order::load_count $behind] != 1} {
+      error "scan order: [[$step getInst] getName] drives more than the chain"
+    }
+    set step [lindex [concat [$behind getBTerms] [lmap iterm [$behind getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] 0]
   }
   # A port buffer is held from repairs; it is freed for the move alone.
   set held 0
