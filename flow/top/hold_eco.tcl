@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+set hold_margin $hold_eco_margin
 foreach mode {func shift} {
   set ::SIGNOFF_MODE $mode
   read_constraints $::env(FLOW_SDC)
