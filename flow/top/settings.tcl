@@ -151,10 +151,10 @@ set late_output_registers {u_pkt_stage3.*}
 # and M7 alone missed the column logic by 200 to 400 ps at global route.
 set tree_estimate_layers average
 set hold_margin 5
-# On the routed database, hold is repaired 10 ps past zero. Sign-off's extraction read the packet
-# inputs about 3 ps tighter than the flow's, and the flat check, whose reference register stands in a
-# lane 4 ps earlier, another 4.
-set hold_eco_margin 10
+# On the routed database, hold is repaired 16 ps past zero. The flat check, with sign-off's extraction
+# and a reference register in a lane, read the packet inputs 9.6 ps tighter than the flow does, and
+# the rest keeps the hold slack of release 1.1 (5.7 ps at sign-off, 5.6 ps flat).
+set hold_eco_margin 16
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
