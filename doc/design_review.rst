@@ -468,7 +468,7 @@ did not hold up there, and the table says why.
    * - **The clk insertion delay moves** and the plan called it unchanged;
        the chip builds to 610 / 454 / 365 ps.
      - moderate
-     - Measured at sign-off: ``clk`` keeps 609.9 / 454.8 / 365.9 ps, within
+     - Measured at sign-off: ``clk`` keeps 610.0 / 454.8 / 365.9 ps, within
        a picosecond, once stage 3 sits late. ``ring_clk`` comes 23 / 17 / 13
        ps earlier, which the integration notes state as an interface change.
      - Record 13: sign-off clocks check at SS, TT and FF.

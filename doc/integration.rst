@@ -11,12 +11,13 @@ is given in the Shaoguan-RRP interface, and the plan behind the figures
 here is in the Shaoguan-RRP specification.
 
 Every figure names the commit and the run record (``runs/``) or the file
-it was read from. The clock figures below are those of the gated revision
-(record 09); the other sections still give release 1.0. The released layouts are the late ECO's (record 08),
-made on the frozen layouts of record 07: the lane of 1d63db2, the learner
-of a682652 and the top of cd6285c. The ECO changed only inside the lanes,
-so the top's ports, grid and clock figures below are those of the frozen
-top. Timing and power
+it was read from. Release 1.1 is commit 20d7b79 (record 12), the gated
+design with the late ECO made again on the gated lane. The outline, the
+hand-off check and the clock figures below are those of its release runs
+and hand-off views. Sections that name release 1.0 (records 07 and 08, the
+frozen top of cd6285c) still give its figures where the gated revision did
+not change them. The ECO changed only inside the lanes, so the top's ports,
+grid and clock figures are those of the frozen top. Timing and power
 figures are estimates, because they rest on the SRAMs' typical-only timing
 views (section SRAM timing views below).
 
@@ -106,13 +107,10 @@ receivers at the same heights as the bits they serve. The LEF blocks every
 layer from M1 to M9 over the whole outline, so the chip routes up to the
 pins and never across the block.
 
-The layout reaches 0.023 um past the north edge of the outline. The cells
-of the top row, the M1 and M2 rails and the M5 supply vias at the die edge
-stand there. The DEF outline and the LEF's size (447 by 358.290 um) leave
-it out, while the LEF's obstructions reach 358.313 um (hand-off check of
-the frozen layouts, ``build/handoff/check.rpt``). The chip must keep that
-much clear beyond the north edge, plus the spacing of each layer, unless a
-later layout pulls it in.
+The layout stays inside its outline. The top's core ends a row below the
+north edge, and the hand-off check of release 1.1 (record 12) finds the
+LEF's size, its die and its obstructions all at 447.000 by 358.290 um, and
+the GDS inside the outline.
 
 Clocks
 ------
@@ -136,9 +134,10 @@ Clocks
      - 443 / 331 / 267 ps
      - 61.0 ps
 
-The arrivals and skews are the sign-off figures of the gated top of
-7815bf2 (record 09); release 1.0 (cd6285c, record 07) gave 512 / 389 /
-318 ps and 340 / 258 / 212 ps.
+The arrivals and skews are the sign-off figures of the top's release run
+of release 1.1 (20d7b79, record 12), equal to those of the gated top of
+record 09; release 1.0 (cd6285c, record 07) gave 512 / 389 / 318 ps and
+340 / 258 / 212 ps.
 The two clocks are asynchronous, and no path of the block needs a phase
 relation between them.
 
@@ -159,9 +158,17 @@ slow corner, and the top's tree feeds their pins that much earlier than its
 own registers (specification, section Insertion delay). The chip sees only
 the top's figures above.
 
+After release 1.1 the top's layout was rebuilt with far fewer hold cells
+(record 13). Its ``clk`` arrivals stay within a picosecond of the figures
+above (610.0 / 454.8 / 365.9 ps). Its ``ring_clk`` registers see the clock
+at 419.8 / 314.1 / 254.2 ps, 23 / 17 / 13 ps earlier, because the ring stops'
+gates now hang higher in the ring tree. That is an interface change, which
+takes effect with the next release; the ring budgets of 1.6 ns leave room
+for it.
+
 Both clocks were timed with a ``BUFx4_ASAP7_75t_L`` driving the pin. The
 register clock pins inside see at most 40.2 ps of slew at TT against the
-60 ps limit (sign-off, 7815bf2, record 09).
+60 ps limit (sign-off of release 1.1, 20d7b79, record 12).
 
 Resets
 ------
@@ -455,9 +462,8 @@ more on the median net, with resistance within 2%.
 The partitions' LEF and timing views equal, byte for byte, the abstracts
 that the top was laid out with and signed off against. Each written
 constraint file is read back as a mode of its own and must
-give the source's worst setup and hold slack at every corner. On the frozen
-layouts 42 of the 44 check items pass. The two failures are the GDS and the
-LEF obstructions of the top past the north edge (section Ports).
+give the source's worst setup and hold slack at every corner. On the layouts
+of release 1.1 all 44 check items pass (record 12).
 
 SRAM timing views
 -----------------

@@ -321,3 +321,27 @@ route, DRC in router markers. Area is the standard-cell area.
      - 
      - 0
      - 5,608
+   * - 12
+     - 20d7b79
+     - all six levels
+     - release 1.1: every level as a release on the layouts of record 10;
+       the four partitions pass, both tops fail only ir (tool row); record
+       equal to record 10 on every level; hand-off check 44 of 44
+     - +14.9 (top, sign-off)
+     - 0
+     - +5.7
+     - 72
+     - 0
+     - 5,608
+   * - 13
+     - c7251d9
+     - ``rrp_top``
+     - hold cells by cause: 11,063 to 3,980 hold cells, 43,901 to 34,223
+       placed cells; sign-off with ``--only`` (equivalence, gate-level
+       bench, power, slack, clocks, electrical, constraints), no whole run
+     - +51.5 (sign-off)
+     - 0
+     - +9.3
+     - 67
+     - 0
+     - 4,905
