@@ -11,8 +11,9 @@ about 3,100 cells.
 Every layout below comes from the whole top flow, from the floorplan to the
 final database, which takes about six minutes at four threads, so each idea
 was judged on a finished layout. The sign-off figures come from
-``signoff run --only`` on the final layout (the last run is ``only17d``);
-no whole sign-off run and no release run was made of the new top.
+``signoff run --only`` on the final layout (``only17e`` and ``only17f``,
+which leaves out the deck check and the bench's own checks); no whole
+sign-off run and no release run was made of the new top.
 
 Causes and fixes
 ----------------
@@ -53,8 +54,12 @@ Causes and fixes
   FF). The hop from stage 2 keeps +58 ps of hold. The flat check then
   found the packet inputs 0.75 ps short with sign-off's extraction, which
   reads them about 3 ps tighter than the flow's, and with its lane
-  reference 4 ps earlier than sign-off's. The repair on the routed database
-  now aims 10 ps past zero, which took 40 more cells.
+  reference 4 ps earlier than sign-off's, 9.6 ps in all. At 10 ps past
+  zero on the routed database (40 more cells) the new top met hold by
+  4.5 ps at sign-off and 0.5 ps flat, below release 1.1's 5.7 and 5.6 ps.
+  The routed repair now aims 16 ps past zero: 538 more cells than at 10 ps,
+  most of them a third cell on packet inputs, for +9.3 ps at sign-off and
+  +5.8 ps flat.
 - **A fault of the new order.** The first restitch moved the link toward
   ``scan_out`` wherever it stood, and on chain 20 that link was a buffer
   that also drives packet stage 2's bit 3. The scan shift simulation passed,
@@ -77,7 +82,7 @@ Before and after
 ----------------
 
 Before is release 1.1's top (sign-off of its release run). After is the
-final layout of this record, built at 1de50e3, with the flow's hold cell
+final layout of this record, built at c7251d9, with the flow's hold cell
 count and ``scripts/hold_cells.py`` for the groups. The README's layout
 picture is this layout.
 
@@ -89,40 +94,40 @@ picture is this layout.
      - after
    * - placed cells (flow count)
      - 43,901
-     - 33,685
+     - 34,223
    * - hold cells (``hold*``), of them delay cells
      - 11,063, 10,982
-     - 3,442, 3,430
+     - 3,980, 3,968
    * - clock tree cells
      - 1,014
      - 1,057
    * - hold cells ending at a flop's D pin
      - 6,619
-     - 3,414
+     - 3,911
    * - ending at a flop's SI pin (scan hops)
      - 2,409
-     - 8
+     - 48
    * - ending at an output port
      - 1,682
-     - 0
+     - 1
    * - ending at a partition pin, or mixed and other
      - 272
      - 8
    * - starting on the packet bus (``pkt_in`` and the three stages)
      - 5,251
-     - 2,207
+     - 2,683
    * - on ``dsc0_data`` to ``dsc2_data``
      - 1,637
      - 712
    * - in the ring stops
      - 967
-     - 19
+     - 37
    * - behind the partitions' outputs
      - 1,301
-     - 315
+     - 316
    * - behind ``u_merge``, ``u_west`` and ``u_qd``
      - 1,579
-     - 111
+     - 148
    * - on the queue depth ports
      - 104
      - 40
@@ -131,16 +136,16 @@ picture is this layout.
      - +51.5 ps
    * - hold, sign-off, every corner and mode (worst at FF)
      - +5.7 ps
-     - +4.5 ps
+     - +9.3 ps
    * - flat timing, both modes and corners
      - 8 of 8, hold +5.6 ps
-     - 8 of 8, setup +50.6 ps, hold +0.5 ps
+     - 8 of 8, setup +50.6 ps, hold +5.8 ps
    * - top power on the workload (sign-off)
      - 365.92 mW
-     - 362.63 mW
+     - 362.72 mW
    * - global route overflow, router markers
      - 72 edges, 0
-     - 61 edges, 0
+     - 67 edges, 0
    * - the deck check (sign-off ``drc``)
      - pass (record 12)
      - not run
@@ -157,7 +162,7 @@ the top's mean):
      - after
    * - ``clk`` mean arrival, SS / TT / FF
      - 609.7 / 454.3 / 365.1 ps
-     - 609.9 / 454.8 / 365.9 ps
+     - 610.0 / 454.8 / 365.9 ps
    * - ``ring_clk`` mean arrival, SS / TT / FF
      - 443.4 / 330.7 / 266.7 ps
      - 419.8 / 314.1 / 254.2 ps
@@ -182,7 +187,7 @@ the top's mean):
 because its gated registers now hang higher in its tree. That is an
 interface change for the next release, against ring budgets of 1.6 ns.
 
-Worst paths of the new top (sign-off, ``only17d``):
+Worst paths of the new top (sign-off, ``only17e``):
 
 .. list-table::
    :header-rows: 1
@@ -198,10 +203,10 @@ Worst paths of the new top (sign-off, ``only17d``):
      - +51.5
      - 673.5 / 585.8
    * - hold, func FF (also shift FF)
-     - ``pkt_in[401]``
-     - ``u_pkt_stage1.data_out[401]$_DFF_P_``
-     - +4.5
-     - 341.6 (reference register) / 395.8
+     - ``qd_valid``
+     - ``u_qd.update_valid$_DFF_P_``
+     - +9.3
+     - 341.1 (reference register) / 397.4
 
 Figures against the targets
 ---------------------------
@@ -213,37 +218,44 @@ Figures against the targets
      - reached
      - status
    * - scan hop hold cells at most 300
-     - 8
+     - 48
      - met
    * - hold cells at most 6,000 (floors add up to about 3,100)
-     - 3,442
+     - 3,980
      - met
    * - placed cells below 43,901
-     - 33,685
+     - 34,223
      - met
    * - setup at least +14.9 ps at SS
      - +51.5 ps
      - met
    * - hold at least 0 at every corner and mode
-     - +4.5 ps
+     - +9.3 ps
      - met
    * - flat timing in both modes at both corners
-     - 8 of 8, setup +50.6 ps, hold +0.5 ps
+     - 8 of 8, setup +50.6 ps, hold +5.8 ps
      - met
    * - top power below 365.9 mW
-     - 362.63 mW
+     - 362.72 mW
      - met
    * - port skew at every corner and mode
      - pass
      - met
 
+The second ``--only`` run (``only17f``) took every check but the deck
+check, the bench's own checks (bench, coverage, mutants, unchanged RTL),
+frozen and record: 23 pass, LVS and routing among them, ``ir`` stays open
+on the tool row (VDD 3.216%, VSS 7.103%), and ``goals`` could not be judged,
+since the bench's figures are measured only by the bench check that the
+run left out.
+
 Not run
 -------
 
-- No whole sign-off run or release run of the new top or the ECO top: the
-  deck check, LVS, mutants, coverage and the rest were not run on them.
+- No release run of the new top or the ECO top, and no sign-off run at all
+  of the ECO top on the new top.
   The late ECO was made again by its script on the new top (``make eco``)
   and its top equals the new top in every timing figure of the flow, but
   ``rrp_top_eco`` has no sign-off run on it yet.
 - No clean ``make signoff`` and no release 1.2.
-- The own top IR check on the new top gives VDD 1.650% and VSS 1.250% (release 1.1: 1.706% and 1.445%).
+- The own top IR check on the new top gives VDD 1.650% and VSS 1.265% (release 1.1: 1.706% and 1.445%).
