@@ -1216,7 +1216,7 @@ reset unit, the valid bits and the result outputs stay free, the last because th
 (an empty slot carries zero data). In all, 255 gates hold 70.4% of the block's flops.
 
 Enables, resets and the ring
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A bank with a reset value has the registered reset (``rst_n_q``, ``reset_n``, ``core_rst_n``) in its
   enable and takes it on today's edge. The others hold data beside a valid bit that the reset clears, so
@@ -1249,7 +1249,7 @@ clock (estimate, from the cells' SS Liberty). These enables are late:
   in that lane's result phase of the slot. A late ``cfg_rsp_valid`` leaves the stops' responses free.
 
 Gates in the flow
-^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~
 
 - Synthesis keeps the instantiated gates, infers none (``ICG*`` is barred to the mapper) and merges
   none. Its check counts the wrapper's two cells apart from the flops. The equivalence check proves
