@@ -12,8 +12,9 @@ Every layout below comes from the whole top flow, from the floorplan to the
 final database, which takes about six minutes at four threads, so each idea
 was judged on a finished layout. The sign-off figures come from
 ``signoff run --only`` on the final layout (``only17e`` and ``only17f``,
-which leaves out the deck check and the bench's own checks); no whole
-sign-off run and no release run was made of the new top.
+which leaves out the deck check and the bench's own checks) and from one
+whole run with ``--record`` at the end (below); no release run was made of
+the new top.
 
 Causes and fixes
 ----------------
@@ -148,7 +149,7 @@ picture is this layout.
      - 67 edges, 0
    * - the deck check (sign-off ``drc``)
      - pass (record 12)
-     - not run
+     - pass (whole run)
 
 Clocks (sign-off, means over the top's registers; the partitions from the
 flow's tree report, the pin's arrival plus the partition's own tree less
@@ -249,11 +250,22 @@ on the tool row (VDD 3.216%, VSS 7.103%), and ``goals`` could not be judged,
 since the bench's figures are measured only by the bench check that the
 run left out.
 
+The whole run of the final layout (14 jobs, 11:10 to 12:28 UTC, deck check
+4,466 s) gave SIGNOFF OPEN: 28 checks pass, the deck check, LVS, mutants,
+levels and goals (4 of 4) among them, and only ``ir`` is open on the tool
+row. It wrote the new top's figures to runs/signoff.csv::
+
+    PASS  drc          3 of 3 items passed, 4466 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rrp_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not run
 -------
 
 - No release run of the new top or the ECO top, and no sign-off run at all
-  of the ECO top on the new top.
+  of the ECO top on the new top. The ECO top's rows of runs/signoff.csv
+  are still those of release 1.1.
   The late ECO was made again by its script on the new top (``make eco``)
   and its top equals the new top in every timing figure of the flow, but
   ``rrp_top_eco`` has no sign-off run on it yet.

@@ -337,8 +337,8 @@ route, DRC in router markers. Area is the standard-cell area.
      - c7251d9
      - ``rrp_top``
      - hold cells by cause: 11,063 to 3,980 hold cells, 43,901 to 34,223
-       placed cells; sign-off with ``--only`` (equivalence, gate-level
-       bench, power, slack, clocks, electrical, constraints), no whole run
+       placed cells; whole sign-off run with ``--record``: SIGNOFF OPEN, 28
+       checks pass, only ir open (tool row)
      - +51.5 (sign-off)
      - 0
      - +9.3

@@ -58,19 +58,19 @@ rrp_learner_eco,timed_endpoints,11284
 rrp_learner_eco,wire_length_um,333289
 rrp_top,bench_lane_mfps,333.3
 rrp_top,bench_latency_max_cycles,9
-rrp_top,cell_area_um2,5607.47
+rrp_top,cell_area_um2,4904.68
 rrp_top,core_area_um2,159590
 rrp_top,die_area_um2,160156
 rrp_top,excepted_endpoints,1962
 rrp_top,exceptions,10
-rrp_top,hold_slack_ns,0.005708
+rrp_top,hold_slack_ns,0.009268
 rrp_top,max_delays_ns,1
 rrp_top,period_ns,1
-rrp_top,power_mw,365.924
-rrp_top,setup_slack_ns,0.01492
+rrp_top,power_mw,362.724
+rrp_top,setup_slack_ns,0.05147
 rrp_top,synth_cells,13789
 rrp_top,timed_endpoints,31464
-rrp_top,wire_length_um,1.40078e+06
+rrp_top,wire_length_um,1.28078e+06
 rrp_top_eco,bench_lane_mfps,333.3
 rrp_top_eco,bench_latency_max_cycles,9
 rrp_top_eco,cell_area_um2,5607.47
