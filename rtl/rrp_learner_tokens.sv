@@ -83,6 +83,9 @@ module rrp_learner_tokens (
     end
   end
 
-  assign has_token = tokens[query_port] != 4'd0;
+  // The move of a slot is decided in phase 0 (slot_start), before the bucket
+  // gains that slot's refill in phase 1, so the refill due in this slot
+  // counts as a token. The move spends it in phase 2.
+  assign has_token = tokens[query_port] != 4'd0 || (refill_due && depth != 4'd0);
 
 endmodule
