@@ -88,10 +88,17 @@ eco_patch_inputs := scripts/eco/lane_patch.py scripts/eco/netlist.py $(ECO_LANE_
 
 $(eval $(call content_stamp,$(ECO_LANE)/stamps/patch.sha,$(eco_patch_inputs)))
 
+# The ECO share goal divides by a fixed count, which must be the frozen
+# lane's logic instances.
+$(ECO_LANE)/eco_base.pass: scripts/eco/eco_base.py signoff/rrp_lane_eco.toml $(ECO_LANE_START)/final/final.def
+	@mkdir -p $(ECO_LANE)
+	@$(PYTHON) scripts/eco/eco_base.py --def $(ECO_LANE_START)/final/final.def --config signoff/rrp_lane_eco.toml
+	@touch $@
+
 # The patch script checks the patched netlist against the patched RTL's
 # synthesis over random patterns before it writes a command; the 64 mask
 # bits of the result register are the registers that the change reaches.
-$(ECO_LANE)/patch.tcl: $(ECO_LANE)/stamps/patch.sha
+$(ECO_LANE)/patch.tcl: $(ECO_LANE)/stamps/patch.sha | $(ECO_LANE)/eco_base.pass
 	@mkdir -p $(ECO_LANE)/reports
 	@echo "rrp_lane_eco: patch"
 	@$(PYTHON) scripts/eco/lane_patch.py --frozen $(ECO_LANE_START)/final/final.v \
@@ -165,7 +172,7 @@ $(ECO_LANE)/abstract/rrp_lane.lef: $(ECO_LANE)/abstract/rrp_lane_slow.lib ;
 ECO_LANE_VIEWS := $(ECO_LANE)/abstract/rrp_lane.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ECO_LANE)/abstract/rrp_lane_$(corner).lib)
 
 .PHONY: eco-lane
-eco-lane: $(ECO_LANE)/final/final.gds $(ECO_LANE)/final/final.png $(ECO_LANE_VIEWS)
+eco-lane: $(ECO_LANE)/eco_base.pass $(ECO_LANE)/final/final.gds $(ECO_LANE)/final/final.png $(ECO_LANE_VIEWS)
 
 # EQUIVALENCE
 # The routed ECO netlist against the patched RTL, with scan held off.

@@ -25,7 +25,7 @@ load_ff = 10.0
 [[allow]]
 what = "unread_input"
 names = ["dsc_data[111]", "dsc_data[150]", "dsc_data[151]", "dsc_data[152]", "dsc_data[153]", "dsc_data[154]", "dsc_data[155]", "dsc_data[156]", "dsc_data[157]", "dsc_data[158]", "dsc_data[159]", "test_mode"]
-reason = "dei and the ten reserved descriptor bits are ignored by the specification, and the lane has no clock gate or reset bypass for test mode to steer"
+reason = "dei and the ten reserved descriptor bits are ignored by the specification, and test mode steers nothing in the lane: its clock gates take scan_en on their test enable, and it has no reset bypass"
 
 [[mode]]
 name = "func"
@@ -58,8 +58,9 @@ start = "build/rrp_lane/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the flood return is added to the signed-off lane: pins, their order, the outline and every placed cell stay"
 
-# The ECO may touch under 2% of the frozen lane's 12,923 logic instances.
+# The ECO may touch under 2% of the frozen lane's 12,216 logic instances (placed cells without
+# fill, taps or macros). The lane's ECO build fails when the frozen DEF holds another count.
 [[goal]]
 figure = "eco_share_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 12923"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 12216"
 max = 2.0

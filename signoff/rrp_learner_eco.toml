@@ -29,7 +29,7 @@ load_ff = 10.0
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the learner has no clock gate or reset bypass for test mode to steer"
+reason = "test mode steers nothing in the learner: its clock gates take scan_en on their test enable, and it has no reset bypass"
 
 [[mode]]
 name = "func"
