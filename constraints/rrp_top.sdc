@@ -83,8 +83,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # SCAN CHAIN ENDS
 # The tester drives and strobes each chain end on the edge of that chain's clock: clk for chains 0 to
-# 23, ring_clk for chain 24. Its pads and package get 30% of the shift period each way, which leaves
-# 4 ns for the buffered nets to and from the partitions, whose own chain ends take 60%.
+# 23, ring_clk for chain 24. Its pads and package get 30% of the shift period each way. The
+# partitions keep 40% inside their chain ends, which leaves 3 ns for the buffered nets between.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 24} {incr chain} {

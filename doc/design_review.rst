@@ -334,8 +334,8 @@ which frame's registers hold in L5. The faults it showed follow.
    * - **The 2% budget had no counting rule.**
      - minor
      - The share is cells added, removed, resized and moved, over the
-       frozen lane's 12,923 logic instances, as a goal of the lane's ECO
-       sign-off.
+       frozen lane's 12,216 logic instances (at most 244 cells), as a goal
+       of the lane's ECO sign-off.
      - Goal ``eco_share_pct`` (record 08).
    * - **The plan stated the depth compare's cycle two ways**, so a bench
        written from it could expect the wrong depth around an update.

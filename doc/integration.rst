@@ -192,6 +192,9 @@ Resets
      - 16 ns, both clocks running
      - synchronized in each clock domain
 
+The ring user sends no request before the third ``ring_clk`` edge after
+``ring_rst_n`` rises; an earlier one is lost without a response.
+
 The lengths are the interface's (section Core reset and table clear), and
 the specification derives them (section Minimum length). 16 ns is sixteen
 ``clk`` and four ``ring_clk`` cycles. Both clocks must run during a reset,
@@ -402,9 +405,8 @@ checked on cd6285c (record 07).
 
 Every input was timed with a ``BUFx4_ASAP7_75t_L`` driving it and every
 output with 10 fF of load. In ``func`` the chain ends keep only their hold
-checks. The specification's table of top ports gives the chain ends 4.0 ns,
-but the constraints give the chip 3.0 ns, and the chip must keep to the
-constraints.
+checks. ``scan_en`` and ``test_mode`` are held by case analysis in both
+modes and are not timed.
 
 The partitions' own budgets, which the chip does not see, are in the
 specification's table of partition budgets (section Timing budgets).
@@ -509,9 +511,9 @@ ECO status
 The released block carries the late ECO. A flooded frame whose ingress
 lane has ``CTRL.relay_en`` set, and whose class is under its threshold
 there, also returns out of its ingress port (interface, section Forwarding
-rules). The ECO added 154 cells to each lane, in its front channel beside
-the flood table, and removed, resized or moved none (1.19% of the lane's
-12,923 instances). Pins, pin order and outline of the lanes, the learner
+rules). The ECO added 140 cells to each lane, in its front channel beside
+the flood table, and removed, resized or moved none (1.15% of the lane's
+12,216 logic instances). Pins, pin order and outline of the lanes, the learner
 and the top are unchanged, so the block's LEF is the same as before the
 ECO, and the top's own layout did not change. The lanes' timing views
 changed, and the top meets its timing with them. The ECO's sign-off runs

@@ -88,8 +88,7 @@ while the block runs, so each lane takes at most one descriptor a slot of
 three cycles, 333 M descriptors/s. It stays low while the core is in reset,
 during the table clear that follows, and until every partition has raised
 ``init_done``. A descriptor that is offered while ready is low must be held
-until a transfer. Lanes 2 and 3 take descriptors one cycle after lanes 0
-and 1.
+until a transfer.
 
 .. list-table:: ``dscN_data``
    :header-rows: 1
@@ -239,9 +238,9 @@ Queue depths
 
 ``qd_valid`` writes ``qd_depth`` as the depth of class ``qd_class`` of
 server port ``qd_port`` (lane ``qd_port``). Depths are 0 after a core reset.
-An update sent while ``rst_n`` is low, or in the few cycles after it rises
-before the reset has passed its synchronizer, is dropped. An update sent
-once ``dscN_ready`` is high is always taken.
+An update sent while ``rst_n`` is low is dropped. An update sampled at one
+of the first four ``clk`` edges after ``rst_n`` rises is dropped, and one
+from the fifth on is taken.
 A descriptor transferred in the cycle of an update or later is admitted
 against the new depth. One transferred up to three cycles earlier may see
 either value.
@@ -296,20 +295,22 @@ time:
   a stop turns a request into an error response (``status`` 1) in the same
   flit. The stop sees ``init_done`` through a synchronizer, so errors go on
   for up to four ``ring_clk`` cycles after it rises.
-- An address that the stop does not decode gives an error response.
+- An undecoded address is taken like any request and answered with an
+  error response.
 
 A response keeps the request's ``write``, ``stop``, ``tag`` and ``addr``. A
 write response, an error response and a busy response carry ``data`` 0. Responses and other flits pass every
 stop unchanged. The ring user must leave empty flits for responses to
-return in. Software sees the order of responses per stop as the order of
+return in. Times after a response count from the ``ring_clk`` edge at which
+it leaves ``ring_out``. Software sees the order of responses per stop as the order of
 its requests, because each stop holds only one.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 The core reset acts on the partitions and on ``dscN_ready`` within two
-cycles of ``rst_n`` falling, and a ring reset on the stops within two
-``ring_clk`` cycles. A response that is complete may still leave its stop
+cycles of ``rst_n`` falling, and on the results within three. A ring reset
+acts on the stops within two ``ring_clk`` cycles. A response that is complete may still leave its stop
 in the few ring cycles before the core reset reaches the ring side.
 
 A core reset drops every request that a stop holds, and the stop answers
@@ -322,6 +323,8 @@ Ring reset alone
 A ring reset empties every stop and the flits in it. The core side drops a
 request it has not answered. A register write or table access that the core
 has already begun is completed. Descriptors, results and learning go on.
+The ring user sends no request before the third ``ring_clk`` edge after
+``ring_rst_n`` rises; an earlier one is lost without a response.
 
 Partition ports
 ---------------
@@ -506,21 +509,22 @@ Lane registers (stops 0 to 3)
    * - 0x0020
      - ``TBL_INDEX``
      - RW
-     - bits 11:0, table index
+     - bits 11:0, table index, reset 0
    * - 0x0021
      - ``TBL_DATA_LO``
      - RW
-     - bits 31:0 of a table entry
+     - bits 31:0 of a table entry, reset 0
    * - 0x0022
      - ``TBL_DATA_HI``
      - RW
-     - bits 63:32 of a table entry
+     - bits 63:32 of a table entry, reset 0
    * - 0x0023
      - ``TBL_CMD``
      - WO
-     - bits 1:0 table (0 VLAN, 1 flood, 2 station replica), bit 8 write
+     - bits 1:0 table (0 VLAN, 1 flood, 2 station replica; table 3 gets an error response), bit 8 write
 
-Counters are 32 bits, wrap, and are cleared by a core reset. A write to a
+Counters are 32 bits, wrap, and are cleared by a core reset. Bits outside a
+register's fields read 0 and are ignored on a write. A write to a
 read-only register is ignored and answered as done, and a read of
 ``TBL_CMD`` returns 0. A write to ``TBL_CMD``
 performs one table access, and its response returns when the access is
@@ -547,7 +551,8 @@ complete. A read access loads ``TBL_DATA_LO`` and ``TBL_DATA_HI``.
      - read only; a write gets an error response
 
 The flood table ignores ``TBL_INDEX`` bits 11:8, and a station read of a
-way at or above ``WAYS`` returns zeros.
+way at or above ``WAYS`` returns zeros. A VLAN read clears the other bits of
+``TBL_DATA_LO`` and ``TBL_DATA_HI``.
 
 A station entry holds ``mac`` in bits 47:0, ``fid`` in 55:48, ``port`` in
 61:56, ``static`` in bit 62 and ``valid`` in bit 63. An invalid entry reads
@@ -574,23 +579,23 @@ Learner registers (stop 4)
    * - 0x0002
      - ``AGE_PERIOD``
      - RW
-     - slots from the start of one aging sweep to the next, reset 0
+     - bits 31:0, slots from the start of one aging sweep to the next, reset 0
    * - 0x0003
      - ``MOVE_REFILL``
      - RW
-     - bits 15:0, slots between token refills, reset 1000
+     - bits 15:0, slots between token refills, reset 1000; 0 refills in every slot, as 1 does
    * - 0x0004
      - ``MOVE_DEPTH``
      - RW
-     - bits 3:0, tokens a port can hold, reset 4
+     - bits 3:0, tokens a port can hold, reset 4; lowering it removes no token already held
    * - 0x0005
      - ``FLUSH``
      - WO
-     - bits 1:0 kind (1 port, 2 ``fid``, 3 all), bits 13:8 port, bits 23:16 ``fid``
+     - bits 1:0 kind (1 port, 2 ``fid``, 3 all; kind 0 starts nothing), bits 13:8 port, bits 23:16 ``fid``
    * - 0x0010
      - ``CNT_EVENTS``
      - RO
-     - new and move events processed
+     - new and move events taken from the queue, whatever their outcome
    * - 0x0011
      - ``CNT_DROPPED``
      - RO
@@ -614,15 +619,15 @@ Learner registers (stop 4)
    * - 0x0020
      - ``TBL_INDEX``
      - RW
-     - bits 11:0, ``{set, way}``
+     - bits 11:0, ``{set, way}``, reset 0
    * - 0x0021
      - ``TBL_DATA_LO``
      - RW
-     - bits 31:0 of an entry
+     - bits 31:0 of an entry, reset 0
    * - 0x0022
      - ``TBL_DATA_HI``
      - RW
-     - bits 63:32 of an entry
+     - bits 63:32 of an entry, reset 0
    * - 0x0023
      - ``TBL_CMD``
      - WO
@@ -635,7 +640,8 @@ Otherwise it takes a victim way as a new station does, and if every way is
 static it is discarded, counted in ``CNT_SET_FULL`` and answered with an
 error. A delete static removes only a static entry; for a dynamic or absent
 key it changes nothing and is answered as done. An age read loads the 2-bit code into ``TBL_DATA_LO`` bits
-1:0. Add static and delete static take the key and port from
+1:0 and clears bits 31:2. A master or age read of a way at or above ``WAYS``
+returns zeros. Add static and delete static take the key and port from
 ``TBL_DATA_LO`` and ``TBL_DATA_HI`` in the entry format (``valid`` and
 ``static`` are ignored there). A ``FLUSH`` write while a flush waits or runs
 gets an error response. As in the lanes, a write to a read-only register is
@@ -708,7 +714,7 @@ An event looks up its key in the master table:
    * - on another port
      - moved to the event's port if that port has a token (one is taken), else discarded with ``CNT_MOVE_LIMITED``
    * - nowhere
-     - written into a victim way: the first invalid way, else the first way that is valid without the hit bit, else the next way of a round-robin pointer that is not static; if every way is static, discarded with ``CNT_SET_FULL``
+     - written into a victim way: the first invalid way, else the first way that is valid without the hit bit, else the next way of a round-robin pointer that is not static (one round-robin pointer for the whole table, moved to the way after each round-robin victim); if every way is static, discarded with ``CNT_SET_FULL``
 
 A written entry gets the age code valid and hit. The lane's event kind
 (new or move) is only a hint. Each move token bucket belongs to a chip port;
@@ -735,14 +741,20 @@ Aging and flushes
 An aging sweep starts every ``AGE_PERIOD`` slots while ``aging_en`` is 1. A
 sweep or a flush walks every master row, one row a maintenance slot: 2,048
 slots at 16 ways (6.1 us), and at most 4,096 slots (12.3 us) under full
-learning load, plus one slot for each ring table access to the learner made
-meanwhile. For each entry of the row:
+learning load, plus one maintenance slot for each ring table access made
+meanwhile, which is two slots under full learning load. For each entry of
+the row:
 
 - sweep: valid and hit becomes valid; valid becomes invalid and the entry
   is cleared (``CNT_AGED``);
 - flush of a port or ``fid``: a valid dynamic entry on that port or in that
   ``fid`` is cleared;
 - flush of all: every valid dynamic entry is cleared.
+
+The first sweep starts ``AGE_PERIOD`` slots after ``aging_en`` is set. A
+sweep that falls due while a walk runs starts when the walk ends, and the
+next period counts from its start. Clearing ``aging_en`` does not stop a
+sweep that has started.
 
 Static entries are removed only by a delete static access. A flush written
 during a sweep waits until the sweep ends.
@@ -758,7 +770,9 @@ their contents through reset, so after the core reset each lane clears its
 VLAN, station and flood tables and the learner its master and age tables,
 all in 256 cycles. Each partition then raises ``init_done``. Descriptors are
 taken, and core registers answer, only once every partition has done so,
-which is the same cycle for all of them. Static entries, VLANs, flood groups
+which is the same cycle for all of them. Lanes 2 and 3 are first ready at
+the 264th ``clk`` edge after ``rst_n`` rises, and lanes 0 and 1 two edges
+later. Static entries, VLANs, flood groups
 and thresholds must be written again after a core reset.
 
 Where requests meet
@@ -789,3 +803,5 @@ Where requests meet
      - a busy response; the request is not carried out
    * - a static write and a queued event for the same key
      - processed in slot order; an event after the static write is discarded
+   * - a static add or delete and a lookup of its key
+     - a descriptor transferred after the response sees the change

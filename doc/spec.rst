@@ -454,11 +454,13 @@ Rates
      - 4,096 slots, 12.3 us
 
 A learner ring table access comes first among maintenance steps, and each
-one adds a slot to a running walk.
+one adds a maintenance slot to a running walk, which is two slots under full
+learning load.
 
 A move token bucket gains its token in phase 1 of a refill slot, and a move
 spends one in phase 2, so a refill and a take never meet in one cycle and
-the bucket needs no rule for both. A walk is either an aging sweep or a flush,
+the bucket needs no rule for both. The move's token is decided in phase 0,
+before the refill, so the decision counts the refill due in its own slot. A walk is either an aging sweep or a flush,
 and changes at most one master row a slot.
 
 Refresh
@@ -952,20 +954,22 @@ An input is assumed to change no earlier than the mean clock arrival
      - ``func``
      - 1.6 ns
      - 1.6 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``
+   * - ``scan_in``
      - south
      - ``shift``
-     - 4.0 ns
+     - 3.0 ns
      - 
    * - ``scan_out``
      - south
      - ``shift``
      - 
-     - 4.0 ns
+     - 3.0 ns
 
-The scan figures split the 10 ns shift cycle into 4.0 ns outside the block,
-2.0 ns of top wire to or from a partition pin, and 4.0 ns inside the
-partition.
+The chain ends get 30% of the 10 ns shift period each way outside the block.
+The partition keeps 4.0 ns inside its chain-end pins (its 6.0 ns port delay),
+so 3.0 ns is left for the top's wire to or from a partition pin. ``scan_en``
+and ``test_mode`` are held by case analysis in both sign-off modes (0 in
+``func``, 1 in ``shift``), so they have no budget and are not timed.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -1011,8 +1015,9 @@ the second rising edge at which ``rst_n`` is low up to and including the
 first edge at which it is high again, so the top reads no valid output of a
 partition while its own registers are in reset.
 
-``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not timed in
-``func``. ``make handoff`` writes this table's figures, read from the
+In ``func`` the chain ends keep their hold checks and drop their setup
+checks, because nothing that they carry is captured while ``scan_en`` is 0.
+``make handoff`` writes this table's figures, read from the
 constraints, as ``budgets.csv`` beside the views.
 
 Power and IR drop
@@ -1120,8 +1125,9 @@ The patch is made on the signed-off routed lane:
   as for a partition.
 
 The share of the lane that the ECO touches is the cells added, removed,
-resized and moved, over the frozen lane's 12,923 logic instances. It must
-stay under 2% (258 cells), and no macro, pin or outline may move. The top
+resized and moved, over the frozen lane's 12,216 logic instances (its placed
+cells without fill, taps or macros). It must stay under 2% (at most 244
+cells), and no macro, pin or outline may move. The top
 takes the changed lane's views for all four copies and is timed with them,
 and its own layout changes only if they break its timing.
 
