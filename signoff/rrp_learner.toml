@@ -54,4 +54,4 @@ model = ["macros/fakeram_256x64.v"]
 [[extra_bench]]
 top = "rrp_learner_tb"
 files = ["tb/rrp_learner_tb.sv"]
-plusargs = ["+test=registers", "+test=learn", "+test=static_full", "+test=aging", "+test=flush"]
+plusargs = ["+test=registers", "+test=learn", "+test=static_full", "+test=aging", "+test=flush", "+test=move_rate", "+test=move_refill"]

@@ -54,7 +54,7 @@ model = ["macros/fakeram_256x64.v"]
 [[extra_bench]]
 top = "rrp_learner_tb"
 files = ["build/eco/src/tb/rrp_learner_tb.sv"]
-plusargs = ["+test=registers", "+test=learn", "+test=static_full", "+test=aging", "+test=flush"]
+plusargs = ["+test=registers", "+test=learn", "+test=static_full", "+test=aging", "+test=flush", "+test=move_rate", "+test=move_refill"]
 
 # LATE ECO
 # The learner's layout does not change. Its bench is the top-level bench

@@ -1620,6 +1620,186 @@ module rrp_learner_tb;
     activity = "idle";
   endtask
 
+  // MOVE RUNS
+  // Keys first to first + count - 1 move to port, one a slot from lane 0 behind an empty queue. Each
+  // key's port is then taken from the replicas, and the moves discarded are returned.
+  task automatic move_run(int first, int count, logic [5:0] port, output int limited);
+    logic [31:0] events_before;
+    logic [31:0] limited_before;
+    logic [31:0] value;
+    int moved;
+
+    read_register(CNT_EVENTS, events_before);
+    read_register(CNT_MOVE_LIMITED, limited_before);
+    for (int key = first; key < first + count; key++) begin
+      queue_event(0, KIND_MOVE, key, port);
+    end
+    drain();
+
+    read_register(CNT_EVENTS, value);
+    if (value - events_before != 32'(count)) begin
+      fail($sformatf("CNT_EVENTS rose by %0d for %0d moves", value - events_before, count));
+    end
+    read_register(CNT_MOVE_LIMITED, value);
+    limited = int'(value - limited_before);
+
+    moved = 0;
+    for (int key = first; key < first + count; key++) begin
+      int way;
+      logic [63:0] entry;
+      way = locate(key);
+      if (way >= 0) begin
+        entry = shadow_entry(set_of(key), way);
+        if (entry[61:56] == port) begin
+          key_port[key] = port;
+          moved++;
+        end
+      end
+    end
+    if (moved + limited != count) begin
+      fail($sformatf("%0d of %0d moves to port %0d went through and %0d were discarded", moved, count, port,
+                     limited));
+    end
+    check_model();
+  endtask
+
+  // Keys first to first + count - 1 are on port, and their master entries read back.
+  task automatic expect_ports(int first, int count, logic [5:0] port);
+    for (int key = first; key < first + count; key++) begin
+      if (key_port[key] != port) begin
+        fail($sformatf("key %0d is on port %0d, expected port %0d", key, key_port[key], port));
+      end
+      expect_slot(set_of(key), locate(key), AGE_HIT, entry_of(key));
+    end
+  endtask
+
+  task automatic test_move_rate();
+    int first;
+    int limited;
+
+    activity = "learning";
+    write_register(MOVE_REFILL, 32'd65535);
+    mark_counters();
+
+    // 600 stations of fid 37 on port 3, over every set
+    // The lane ring holds 512 events, so they go in two halves.
+    first = keys;
+    for (int half = 0; half < 2; half++) begin
+      for (int index = 300 * half; index < 300 * (half + 1); index++) begin
+        int key;
+        key = new_key(8'd37, 8'(index), 6'd3);
+        queue_event(0, KIND_NEW, key, 6'd3);
+        key_present[key] = 1'b1;
+      end
+      drain();
+    end
+    expect_count(CNT_EVENTS, 600);
+    expect_count(CNT_DROPPED, 0);
+    expect_count(CNT_SET_FULL, 0);
+    check_model();
+
+    // port 9 spends its four tokens
+    activity = "moves without refill";
+    move_run(first, 8, 6'd9, limited);
+    if (limited != 4) begin
+      fail($sformatf("%0d of eight moves with four tokens were discarded", limited));
+    end
+    expect_ports(first, 4, 6'd9);
+    expect_ports(first + 4, 4, 6'd3);
+
+    // one move a slot with a refill in every slot
+    activity = "moves at MOVE_REFILL 1";
+    write_register(MOVE_DEPTH, 32'd1);
+    write_register(MOVE_REFILL, 32'd1);
+    move_run(first + 8, 300, 6'd9, limited);
+    $display("move_rate: 300 moves at MOVE_REFILL 1 and MOVE_DEPTH 1, %0d discarded", limited);
+    if (limited > 2) begin
+      fail($sformatf("%0d of 300 moves at MOVE_REFILL 1 were discarded, expected at most 2", limited));
+    end
+    for (int key = first + 8; key < first + 308; key += 23) begin
+      expect_slot(set_of(key), locate(key), AGE_HIT, entry_of(key));
+    end
+    expect_count(CNT_DROPPED, 0);
+    expect_count(CNT_SET_FULL, 0);
+    activity = "idle";
+  endtask
+
+  task automatic test_move_refill();
+    int first;
+    int limited;
+    int moved;
+    int start;
+
+    activity = "learning";
+    write_register(MOVE_REFILL, 32'd65535);
+    mark_counters();
+    first = keys;
+    for (int index = 0; index < 140; index++) begin
+      int key;
+      key = new_key(8'd52, 8'(index * 7), 6'd3);
+      queue_event(0, KIND_NEW, key, 6'd3);
+      key_present[key] = 1'b1;
+    end
+    drain();
+    check_model();
+
+    // empty the bucket of port 9
+    activity = "moves without refill";
+    move_run(first, 5, 6'd9, limited);
+    if (limited != 1) begin
+      fail($sformatf("%0d of five moves with four tokens were discarded", limited));
+    end
+    expect_ports(first, 4, 6'd9);
+    expect_ports(first + 4, 1, 6'd3);
+
+    // A lone move finds the bucket refilled by the idle slots before it, so the move under test
+    // follows one that spends the only token. It then meets an empty bucket in its refill slot.
+    start = first + 5;
+    for (int interval = 1; interval >= 0; interval--) begin
+      activity = $sformatf("two moves at MOVE_REFILL %0d", interval);
+      write_register(MOVE_DEPTH, 32'd1);
+      write_register(MOVE_REFILL, 32'(interval));
+      repeat (30) @(negedge clk);
+      move_run(start, 2, 6'd9, limited);
+      if (limited != 0) begin
+        fail($sformatf("%0d of two moves in successive slots at MOVE_REFILL %0d were discarded", limited,
+                       interval));
+      end
+      expect_ports(start, 2, 6'd9);
+      start += 2;
+    end
+
+    // about one move in each interval, and never two in one
+    for (int interval = 2; interval <= 3; interval++) begin
+      activity = $sformatf("moves at MOVE_REFILL %0d", interval);
+      write_register(MOVE_REFILL, 32'(interval));
+      repeat (30) @(negedge clk);
+      move_run(start, 60, 6'd9, limited);
+      moved = 60 - limited;
+      $display("move_refill: 60 moves at MOVE_REFILL %0d and MOVE_DEPTH 1, %0d went through", interval, moved);
+      if (moved < 60 / interval || moved > 60 / interval + 1) begin
+        fail($sformatf("%0d of 60 moves at MOVE_REFILL %0d went through, expected %0d or %0d", moved, interval,
+                       60 / interval, 60 / interval + 1));
+      end
+      // the first move may spend a token left from before
+      for (int window = start + 1; window + interval <= start + 60; window++) begin
+        int gained;
+        gained = 0;
+        for (int key = window; key < window + interval; key++) begin
+          if (key_port[key] == 6'd9) begin
+            gained++;
+          end
+        end
+        if (gained > 1) begin
+          fail($sformatf("%0d moves in %0d successive slots at MOVE_REFILL %0d", gained, interval, interval));
+        end
+      end
+      start += 60;
+    end
+    expect_count(CNT_DROPPED, 0);
+    activity = "idle";
+  endtask
+
   // SEQUENCE
   // Each test runs in its own process.
   int test_number = 0;
@@ -1632,6 +1812,8 @@ module rrp_learner_tb;
       "static_full": test_number = 3;
       "aging": test_number = 4;
       "flush": test_number = 5;
+      "move_rate": test_number = 6;
+      "move_refill": test_number = 7;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
@@ -1672,6 +1854,18 @@ module rrp_learner_tb;
   initial begin
     wait (test_number == 5);
     test_flush();
+    conclude();
+  end
+
+  initial begin
+    wait (test_number == 6);
+    test_move_rate();
+    conclude();
+  end
+
+  initial begin
+    wait (test_number == 7);
+    test_move_refill();
     conclude();
   end
 
