@@ -219,7 +219,7 @@ puts "clock gates: [llength $gated_nets], [llength $gate_pins] of them on clk"
 # TREES
 clock_tree_synthesis -clk_nets [concat $tree_nets $gated_nets] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -distance_between_buffers $clock_buffer_distance
+  -distance_between_buffers $clock_buffer_distance -sink_clustering_size $clock_sink_cluster_size
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

@@ -128,6 +128,9 @@ set clock_max_skew 30
 # The trunks cross the die in the south strip and over the partitions. Unbuffered, a 150 um trunk
 # took 160 ps at global route against the tree builder's estimate of a third of that.
 set clock_buffer_distance 60
+# Leaves of up to 40 sinks, as in the partitions. The builder's own clustering put gated nets of 7 to
+# 37 sinks under three buffer levels, 30 to 57 ps after the registers' mean, past the port skew limit.
+set clock_sink_cluster_size 40
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
