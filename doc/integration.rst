@@ -153,18 +153,18 @@ and the inputs' hold, and an early one the inputs' setup and the outputs'
 hold. The same holds for ``ring_clk`` with 443 ps, against ring budgets of
 1.6 ns.
 
-The partitions' own trees are at 278 ps (lane) and 190 ps (learner) at the
-slow corner, and the top's tree feeds their pins that much earlier than its
-own registers (specification, section Insertion delay). The chip sees only
+In release 1.1 the partitions' own trees are at 278 ps (lane) and 190 ps
+(learner) at the slow corner, and the top's tree feeds their pins that much
+earlier than its own registers (specification, section Insertion delay). The chip sees only
 the top's figures above.
 
-After release 1.1 the top's layout was rebuilt with far fewer hold cells
-(record 13). Its ``clk`` arrivals stay within a picosecond of the figures
-above (610.0 / 454.8 / 365.9 ps). Its ``ring_clk`` registers see the clock
-at 419.8 / 314.1 / 254.2 ps, 23 / 17 / 13 ps earlier, because the ring stops'
-gates now hang higher in the ring tree. That is an interface change, which
-takes effect with the next release; the ring budgets of 1.6 ns leave room
-for it.
+Main, after release 1.1, holds a top rebuilt with far fewer hold cells,
+against the learner's later tree and with larger leaves in its own tree
+(records 13 and 14). Its registers see ``clk`` at 685.5 / 508.5 / 406.8 ps
+and ``ring_clk`` at 400.5 / 303.1 / 247.6 ps (SS / TT / FF), and the
+learner's own tree is at 234.2 ps. These are interface changes, which take
+effect with the next release: the chip's tree must follow the ``clk``
+figures, and the ring budgets of 1.6 ns leave room for the ring's.
 
 Both clocks were timed with a ``BUFx4_ASAP7_75t_L`` driving the pin. The
 register clock pins inside see at most 40.2 ps of slew at TT against the

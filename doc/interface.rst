@@ -719,7 +719,8 @@ An event looks up its key in the master table:
 A written entry gets the age code valid and hit. The lane's event kind
 (new or move) is only a hint. Each move token bucket belongs to a chip port;
 buckets start full after a core reset and each gains one token every
-``MOVE_REFILL`` slots, up to ``MOVE_DEPTH``.
+``MOVE_REFILL`` slots, up to ``MOVE_DEPTH``. A move processed in a refill
+slot can spend the token that the slot brings.
 
 Every change of a master row is followed by a replica write of the whole row
 to all four lanes. A change of age codes alone (a refresh, an event on the

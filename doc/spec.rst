@@ -212,9 +212,9 @@ the registers behind a gate come its delay and its own branch later, 45 to
 63 ps after the free ring registers at SS. Each gate that is more than 12 ps
 late is joined to a higher buffer of the same tree, the one whose arrival
 lies about that lateness earlier than the gate's own pin. The gated and free
-ring registers keep their common path. The ring's mean arrival comes 23 ps
-earlier at SS (420 against 443 ps at sign-off, record 13), which the
-integration notes state as an interface change. A separate root for the ring gates, balanced by delay in front
+ring registers keep their common path. The ring's mean arrival comes
+earlier at SS than release 1.1's 443 ps, which the integration notes state
+as an interface change. A separate root for the ring gates, balanced by delay in front
 of the free registers, raised the mean by 91 ps and cut the common path, so
 that the paths between free and gated ring registers took about 170 hold
 cells.
