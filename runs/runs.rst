@@ -345,3 +345,19 @@ route, DRC in router markers. Area is the standard-cell area.
      - 67
      - 0
      - 4,905
+   * - 14
+     - a226e68, a73eb36
+     - all six levels
+     - the learner's move token mend and new bench tests; ECO share over
+       12,216; every level rebuilt from an empty build folder and run
+       with ``--record``: the four partitions pass (share 1.146%); the top
+       at a226e68 fails ``clk`` port skew at SS (69.0 ps); with leaves of
+       up to 40 sinks (a73eb36) it passes it (38.2 ps) and gives SIGNOFF
+       OPEN (IR tool row); the ECO top's run left out DRC and LVS; flat
+       hold -4.75 ps at SS
+     - +55.0 (top, sign-off)
+     - 0
+     - +10.4
+     - 50
+     - 0
+     - 5,080

@@ -18,7 +18,7 @@ rrp_lane_eco,bench_latency_max_cycles,9
 rrp_lane_eco,cell_area_um2,1640.31
 rrp_lane_eco,core_area_um2,27508.7
 rrp_lane_eco,die_area_um2,27853.9
-rrp_lane_eco,eco_share_pct,1.08334
+rrp_lane_eco,eco_share_pct,1.14604
 rrp_lane_eco,excepted_endpoints,0
 rrp_lane_eco,exceptions,2
 rrp_lane_eco,hold_slack_ns,0.009005
@@ -30,59 +30,59 @@ rrp_lane_eco,timed_endpoints,9276
 rrp_lane_eco,wire_length_um,280350
 rrp_learner,bench_lane_mfps,333.3
 rrp_learner,bench_latency_max_cycles,9
-rrp_learner,cell_area_um2,2129.5
+rrp_learner,cell_area_um2,2083.07
 rrp_learner,core_area_um2,26720.6
 rrp_learner,die_area_um2,27060.5
 rrp_learner,excepted_endpoints,0
 rrp_learner,exceptions,2
-rrp_learner,hold_slack_ns,0.0101
+rrp_learner,hold_slack_ns,0.003467
 rrp_learner,period_ns,1
-rrp_learner,power_mw,69.0984
-rrp_learner,setup_slack_ns,0.055903
-rrp_learner,synth_cells,11686
+rrp_learner,power_mw,69.1219
+rrp_learner,setup_slack_ns,0.029158
+rrp_learner,synth_cells,11834
 rrp_learner,timed_endpoints,11284
-rrp_learner,wire_length_um,333289
+rrp_learner,wire_length_um,329003
 rrp_learner_eco,bench_lane_mfps,333.3
 rrp_learner_eco,bench_latency_max_cycles,9
-rrp_learner_eco,cell_area_um2,2129.5
+rrp_learner_eco,cell_area_um2,2083.07
 rrp_learner_eco,core_area_um2,26720.6
 rrp_learner_eco,die_area_um2,27060.5
 rrp_learner_eco,excepted_endpoints,0
 rrp_learner_eco,exceptions,2
-rrp_learner_eco,hold_slack_ns,0.0101
+rrp_learner_eco,hold_slack_ns,0.003467
 rrp_learner_eco,period_ns,1
-rrp_learner_eco,power_mw,69.0984
-rrp_learner_eco,setup_slack_ns,0.055903
-rrp_learner_eco,synth_cells,11686
+rrp_learner_eco,power_mw,69.1219
+rrp_learner_eco,setup_slack_ns,0.029158
+rrp_learner_eco,synth_cells,11834
 rrp_learner_eco,timed_endpoints,11284
-rrp_learner_eco,wire_length_um,333289
+rrp_learner_eco,wire_length_um,329003
 rrp_top,bench_lane_mfps,333.3
 rrp_top,bench_latency_max_cycles,9
-rrp_top,cell_area_um2,4904.68
+rrp_top,cell_area_um2,5079.95
 rrp_top,core_area_um2,159590
 rrp_top,die_area_um2,160156
 rrp_top,excepted_endpoints,1962
 rrp_top,exceptions,10
-rrp_top,hold_slack_ns,0.009268
+rrp_top,hold_slack_ns,0.010434
 rrp_top,max_delays_ns,1
 rrp_top,period_ns,1
-rrp_top,power_mw,362.724
-rrp_top,setup_slack_ns,0.05147
+rrp_top,power_mw,365.582
+rrp_top,setup_slack_ns,0.055026
 rrp_top,synth_cells,13789
-rrp_top,timed_endpoints,31464
-rrp_top,wire_length_um,1.28078e+06
+rrp_top,timed_endpoints,31492
+rrp_top,wire_length_um,1.3689e+06
 rrp_top_eco,bench_lane_mfps,333.3
 rrp_top_eco,bench_latency_max_cycles,9
-rrp_top_eco,cell_area_um2,5607.47
+rrp_top_eco,cell_area_um2,5079.95
 rrp_top_eco,core_area_um2,159590
 rrp_top_eco,die_area_um2,160156
 rrp_top_eco,excepted_endpoints,1962
 rrp_top_eco,exceptions,10
-rrp_top_eco,hold_slack_ns,0.005708
+rrp_top_eco,hold_slack_ns,0.010434
 rrp_top_eco,max_delays_ns,1
 rrp_top_eco,period_ns,1
-rrp_top_eco,power_mw,365.97
-rrp_top_eco,setup_slack_ns,0.01492
+rrp_top_eco,power_mw,365.628
+rrp_top_eco,setup_slack_ns,0.055026
 rrp_top_eco,synth_cells,13789
-rrp_top_eco,timed_endpoints,31464
-rrp_top_eco,wire_length_um,1.40078e+06
+rrp_top_eco,timed_endpoints,31492
+rrp_top_eco,wire_length_um,1.3689e+06
