@@ -111,12 +111,27 @@ top_inputs.cts := flow/top/scan_order.tcl $(TOP_RESULTS)/detail_place.odb $(call
 top_inputs.global_route := $(TOP_RESULTS)/cts.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.detail_route := $(TOP_RESULTS)/global_route.odb $(call sdc_of,rrp_top) $(top_corner_views)
 top_inputs.hold_eco := $(TOP_RESULTS)/detail_route.odb $(TOP_RESULTS)/global_route.guide $(call sdc_of,rrp_top) \
-  $(top_corner_views)
+  $(TOP_RESULTS)/detail_route.spef $(top_corner_views)
 top_inputs.finish := $(TOP_RESULTS)/hold_eco.odb $(call sdc_of,rrp_top) $(top_corner_views)
 
 $(foreach stage,$(TOP_BACK_STAGES),$(eval $(call top_stage_rule,$(stage),$(top_script.$(stage)),$(TOP_RESULTS)/$(stage).odb)))
 $(eval $(call top_stage_rule,finish,flow/top/finish.tcl,$(TOP_RESULTS)/final/final.def))
 $(TOP_RESULTS)/global_route.guide: $(TOP_RESULTS)/global_route.odb ;
+
+# PARASITICS FOR THE ROUTED HOLD REPAIR
+# The open layout tool extracts the routed top as sign-off does; flow/top/extract.tcl says why.
+EXTRACT_TOOL ?= openroad
+$(TOP_RESULTS)/detail_route.def: $(TOP_RESULTS)/detail_route.odb ;
+$(eval $(call content_stamp,$(TOP_RESULTS)/stamps/detail_route_spef.sha,flow/top/extract.tcl $(TOP_RESULTS)/detail_route.def $(TOP_BLOCK_LEFS)))
+$(TOP_RESULTS)/detail_route.spef: $(TOP_RESULTS)/stamps/detail_route_spef.sha
+	@mkdir -p $(TOP_RESULTS)/logs
+	@echo "rrp_top: extraction of the routed wires"
+	@start=$$(date +%s); \
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(TOP_RESULTS)/detail_route.def EXTRACT_SPEF=$@ FLOW_BLOCK_LEFS='$(TOP_BLOCK_LEFS)' \
+	$(EXTRACT_TOOL) -no_init -threads $(FLOW_THREADS) -exit flow/top/extract.tcl > $(TOP_RESULTS)/logs/extract.log 2>&1 \
+	|| { rm -f $@; tail -n 20 $(TOP_RESULTS)/logs/extract.log; echo "rrp_top: extraction failed, see $(TOP_RESULTS)/logs/extract.log"; exit 1; }; \
+	test -s $@ || { echo "rrp_top: extraction wrote no parasitics"; exit 1; }; \
+	echo "rrp_top: extraction took $$(( $$(date +%s) - start )) s"
 $(TOP_RESULTS)/final/final.odb $(TOP_RESULTS)/final/final.v $(TOP_RESULTS)/final/final.spef: $(TOP_RESULTS)/final/final.def ;
 
 # GDS

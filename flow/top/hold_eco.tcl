@@ -7,8 +7,9 @@ set_wire_values
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# Hold is judged on the routed wires, as after the finish, in both modes.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Hold is judged in both modes on the routed wires, with the parasitics that the open layout tool
+# extracted as sign-off does (flow/top/extract.tcl). Nets that the repair makes are estimated.
+read_spef [file rootname $results/detail_route.odb].spef
 
 # Each net's pins before the edits, so that only the nets that the repair changes lose their wires.
 set pins_before [dict create]
