@@ -459,7 +459,12 @@ extraction, which the finish stage writes and from which the timing views
 are written too. On the frozen layouts it has more wire capacitance than
 sign-off's extraction: 55.9 against 53.4 pF in the lane, 66.4 against
 63.1 pF in the learner and 233.2 against 226.4 pF in the top, about 10%
-more on the median net, with resistance within 2%.
+more on the median net, with resistance within 2%. Even so it gives the
+top's clock a mean arrival about 6 ps earlier than sign-off's extraction
+(up to 16 ps on the longest branches at SS), so the top's routed hold
+repair reads an extraction made as sign-off makes it (OpenROAD, the kit's
+rules and cut resistances) instead (record 15). Where the hand-off SPEF and
+sign-off differ, sign-off's figures in the run records govern.
 
 The partitions' LEF and timing views equal, byte for byte, the abstracts
 that the top was laid out with and signed off against. Each written

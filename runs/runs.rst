@@ -361,3 +361,19 @@ route, DRC in router markers. Area is the standard-cell area.
      - 50
      - 0
      - 5,080
+   * - 15
+     - 3e68388
+     - ``rrp_top``, ``rrp_top_eco``
+     - the top's routed hold repair reads parasitics extracted as sign-off
+       extracts them (the flow's own read its clock up to 16 ps early);
+       225 hold cells where 472 were; whole sign-off runs with
+       ``--record``: the top SIGNOFF OPEN, 28 checks pass, only ir open
+       (tool row); the ECO top SIGNOFF OPEN, 29 checks
+       pass (frozen 5 of 5, DRC and LVS), only ir open; flat timing 8 of 8; learner tree trials
+       (leaves of 64: 197.9 ps) not carried into main
+     - +55.1 (top, sign-off)
+     - 0
+     - +12.4
+     - 50
+     - 0
+     - 5,066

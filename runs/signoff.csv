@@ -58,31 +58,31 @@ rrp_learner_eco,timed_endpoints,11284
 rrp_learner_eco,wire_length_um,329003
 rrp_top,bench_lane_mfps,333.3
 rrp_top,bench_latency_max_cycles,9
-rrp_top,cell_area_um2,5079.95
+rrp_top,cell_area_um2,5065.86
 rrp_top,core_area_um2,159590
 rrp_top,die_area_um2,160156
 rrp_top,excepted_endpoints,1962
 rrp_top,exceptions,10
-rrp_top,hold_slack_ns,0.010434
+rrp_top,hold_slack_ns,0.012415
 rrp_top,max_delays_ns,1
 rrp_top,period_ns,1
-rrp_top,power_mw,365.582
-rrp_top,setup_slack_ns,0.055026
+rrp_top,power_mw,365.512
+rrp_top,setup_slack_ns,0.055118
 rrp_top,synth_cells,13789
 rrp_top,timed_endpoints,31492
-rrp_top,wire_length_um,1.3689e+06
+rrp_top,wire_length_um,1.36773e+06
 rrp_top_eco,bench_lane_mfps,333.3
 rrp_top_eco,bench_latency_max_cycles,9
-rrp_top_eco,cell_area_um2,5079.95
+rrp_top_eco,cell_area_um2,5065.86
 rrp_top_eco,core_area_um2,159590
 rrp_top_eco,die_area_um2,160156
 rrp_top_eco,excepted_endpoints,1962
 rrp_top_eco,exceptions,10
-rrp_top_eco,hold_slack_ns,0.010434
+rrp_top_eco,hold_slack_ns,0.012415
 rrp_top_eco,max_delays_ns,1
 rrp_top_eco,period_ns,1
-rrp_top_eco,power_mw,365.628
-rrp_top_eco,setup_slack_ns,0.055026
+rrp_top_eco,power_mw,365.558
+rrp_top_eco,setup_slack_ns,0.055118
 rrp_top_eco,synth_cells,13789
 rrp_top_eco,timed_endpoints,31492
-rrp_top_eco,wire_length_um,1.3689e+06
+rrp_top_eco,wire_length_um,1.36773e+06
