@@ -154,9 +154,10 @@ set late_output_registers {u_pkt_stage3.*}
 # and M7 alone missed the column logic by 200 to 400 ps at global route.
 set tree_estimate_layers average
 set hold_margin 5
-# On the routed database, hold is repaired 16 ps past zero. The flat check, with sign-off's extraction
-# and a reference register in a lane, read the packet inputs 9.6 ps tighter than the flow does, and
-# the rest keeps the hold slack of release 1.1 (5.7 ps at sign-off, 5.6 ps flat).
+# On the routed database, hold is repaired 16 ps past zero, on parasitics extracted as sign-off
+# extracts them. The flat check counts the ports from a register near the mean of every register in
+# the block, which lay 12.1 ps before the top's own reference at SS, and the rest keeps the hold
+# slack of release 1.1 (5.7 ps at sign-off, 5.6 ps flat).
 set hold_eco_margin 16
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
