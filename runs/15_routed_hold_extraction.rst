@@ -17,8 +17,8 @@ were kept outside the build folder.
 Cause of the flat miss
 ----------------------
 
-On a73eb36's routed top, the same database was timed three ways, in the
-top's own timing (partitions as their views) at SS:
+On a73eb36's routed top, the same database was timed four ways in the
+top's own timing (partitions as their views); the hold is at SS:
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ added 225 hold cells, where it had added 472:
      - 2,804, 47
      - 2,521, 60
    * - flow's finish report (own extraction): setup SS, hold SS, hold FF
-     - +71.2, +24.5, +10.3 ps
+     - +71.2, +22.6, +15.9 ps
      - +71.2, +24.5, +10.3 ps
    * - sign-off setup, hold
      - +55.0, +10.4 ps
@@ -100,7 +100,9 @@ added 225 hold cells, where it had added 472:
 The hold cells that the old repair placed on ``pkt_in`` beyond its need
 (the packet inputs read better by sign-off's parasitics than by the
 flow's) are gone, and the descriptor ends that it had left short are
-mended.
+mended. By the flow's own extraction the top's hold at FF now reads +10.3
+ps where it read +15.9 ps; sign-off, which governs, reads the worst hold
+of the top +12.4 ps, at FF.
 
 Sign-off runs
 -------------
@@ -179,7 +181,8 @@ Own checks and hand-off
    * - hand-off views (``make handoff``)
      - 44 of 44
    * - CI (``.ci/run`` in a fresh clone, empty home)
-     - passed at b940b79, beside the top's sign-off run
+     - passed at b940b79, beside the top's sign-off run, and at 08a5366
+       (the last flow commit) in 15 minutes
 
 The learner's tree: attempts at the tree stage
 ----------------------------------------------
