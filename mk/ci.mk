@@ -8,7 +8,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-eco ci-flow ci-early placed-netlist-rrp_lane
 
-ci: ci-function ci-eco ci-flow ci-early cases-check top-ir-test clock-detours-test
+ci: ci-function ci-eco ci-flow ci-early cases-check top-ir-test clock-detours-test targets-test
 	@echo "ci: every step passed"
 
 ci-function:

@@ -61,15 +61,55 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
+# INSERTION DELAY
+# Each partition's tree is measured on its routed layout at the slow corner (flow/insertion.tcl), on
+# parasitics that the open layout tool extracts as sign-off does (flow/top/extract.tcl), and the
+# targets check holds it to the specification's table. Before routing there is no tree to measure.
+INSERTION_TOOL ?= $(PNR)
+PARTITION_MACRO_LEFS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(master).lef)
+insertion_report_of = $(BUILD)/$(1)/reports/insertion_slow.rpt
+
+define insertion_rules
+$(call content_stamp,$(BUILD)/$(1)/stamps/final_spef.sha,flow/top/extract.tcl $(BUILD)/$(1)/final/final.def)
+$(BUILD)/$(1)/final/extracted.spef: $(BUILD)/$(1)/stamps/final_spef.sha
+	@echo "$(1): extraction of the routed layout"
+	@PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(BUILD)/$(1)/final/final.def EXTRACT_SPEF=$$@ \
+	FLOW_BLOCK_LEFS='$(PARTITION_MACRO_LEFS)' \
+	$(EXTRACT_TOOL) -no_init -threads $(FLOW_THREADS) -exit flow/top/extract.tcl > $(BUILD)/$(1)/logs/extract.log 2>&1 \
+	|| { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/extract.log; echo "$(1): extraction failed"; exit 1; }
+	@test -s $$@ || { echo "$(1): extraction wrote no parasitics"; exit 1; }
+
+$(call content_stamp,$(BUILD)/$(1)/stamps/insertion.sha,flow/insertion.tcl flow/setup.tcl flow/$(1)/settings.tcl \
+  $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/extracted.spef $(call sdc_of,$(1)))
+$(call insertion_report_of,$(1)): $(BUILD)/$(1)/stamps/insertion.sha
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_SDC=$(call sdc_of,$(1)) INSERTION_CORNER=slow INSERTION_SPEF=$(BUILD)/$(1)/final/extracted.spef \
+	INSERTION_REPORT=$$@ $(INSERTION_TOOL) -exit flow/insertion.tcl > $(BUILD)/$(1)/logs/insertion.log 2>&1 \
+	|| { rm -f $$@; tail -n 20 $(BUILD)/$(1)/logs/insertion.log; echo "$(1): insertion delay not measured"; exit 1; }
+	@test -s $$@ || { echo "$(1): no insertion report"; exit 1; }
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call insertion_rules,$(partition))))
+
+.PHONY: insertion targets-test
+# The insertion-delay item on written cases: at, under and over a target, and each input that it
+# cannot read.
+targets-test:
+	@$(PYTHON) scripts/test_check_targets.py
+
+insertion: $(foreach partition,$(PARTITIONS),$(call insertion_report_of,$(partition)))
+
 # TARGETS
-# Partitions come before the top, which counts their contents flat.
-check-targets:
+# Partitions come before the top, which counts their contents flat. On the routed layouts
+# (CHECK_STAGE=final) the partitions' insertion delays are held to the specification's table.
+check-targets: $(if $(filter final,$(CHECK_STAGE)),insertion)
 	@mkdir -p $(OWNCHECKS_DIR)
 	@for level in $(CHECK_LEVELS); do \
 	  test -s $(BUILD)/$$level/$(if $(filter final,$(CHECK_STAGE)),final/final.def,detail_place.def) \
 	  || { echo "check-targets: missing the $(CHECK_STAGE) DEF of $$level"; exit 1; }; done
 	@$(PYTHON) scripts/check_targets.py $(foreach level,$(CHECK_LEVELS),--level $(level)=$(call layout_def_of,$(level))) \
-	  --top rrp_top --platform $(PLATFORM_DIR) --constraints constraints > $(OWNCHECKS_DIR)/targets.rpt; \
+	  --top rrp_top --platform $(PLATFORM_DIR) --constraints constraints --spec doc/spec.rst \
+	  $(if $(filter final,$(CHECK_STAGE)),$(foreach partition,$(PARTITIONS),--insertion $(partition)=$(call insertion_report_of,$(partition)))) \
+	  > $(OWNCHECKS_DIR)/targets.rpt; \
 	status=$$?; cat $(OWNCHECKS_DIR)/targets.rpt; \
 	[ $$status -eq 0 ] || { echo "check-targets: failed with exit $$status"; exit 1; }
 

@@ -121,6 +121,89 @@ class Level:
         return (self.box[3] - self.box[1]) / self.units
 
 
+def spec_insertion_targets(path):
+    """The partitions' insertion-delay targets at the slow corner, in ps, from the table under the
+    specification's section Insertion delay."""
+    lines = Path(path).read_text(encoding="utf-8").splitlines()
+    try:
+        start = next(i for i, line in enumerate(lines)
+                     if line.strip() == "Insertion delay" and i + 1 < len(lines) and set(lines[i + 1].strip()) == {"~"})
+    except StopIteration:
+        raise InputError(f"{path}: no section Insertion delay")
+    try:
+        table = next(i for i in range(start, len(lines)) if lines[i].strip().startswith(".. list-table::"))
+    except StopIteration:
+        raise InputError(f"{path}: the section Insertion delay has no table")
+    rows = []
+    for line in lines[table + 1:]:
+        stripped = line.strip()
+        if stripped.startswith("* - "):
+            rows.append([stripped[4:]])
+        elif stripped.startswith("- ") and rows:
+            rows[-1].append(stripped[2:])
+        elif stripped.startswith(":") or not stripped:
+            if rows and not stripped:
+                break
+        else:
+            break
+    if not rows or rows[0][:2] != ["partition", "target at the slow corner"]:
+        raise InputError(f"{path}: the insertion delay table has no columns partition and target at the slow corner")
+    targets = {}
+    for row in rows[1:]:
+        name = re.fullmatch(r"``(\w+)``", row[0])
+        target = re.fullmatch(r"([\d.]+) ps", row[1]) if len(row) > 1 else None
+        if not name or not target:
+            raise InputError(f"{path}: cannot read the insertion delay row {row!r}")
+        targets[name.group(1)] = float(target.group(1))
+    if not targets:
+        raise InputError(f"{path}: the insertion delay table has no partitions")
+    return targets
+
+
+def read_insertion(path):
+    fields = {}
+    for number, line in enumerate(Path(path).read_text(encoding="utf-8").splitlines(), 1):
+        words = line.split()
+        if len(words) != 2:
+            raise InputError(f"{path}:{number}: cannot read {line!r}")
+        fields[words[0]] = words[1]
+    for key in ("level", "corner", "registers", "insertion_ps"):
+        if key not in fields:
+            raise InputError(f"{path}: no {key} line")
+    if fields["corner"] != "slow":
+        raise InputError(f"{path}: measured at the {fields['corner']} corner, not the slow one")
+    return fields["level"], float(fields["insertion_ps"]), int(fields["registers"])
+
+
+def insertion_items(spec, entries):
+    """Each partition in the specification's table: its tree's mean arrival at the registers at the
+    slow corner, measured on the routed layout, against the table's target, which it may not exceed.
+    Without measurements (before routing) each item says that it was not measured."""
+    targets = spec_insertion_targets(spec)
+    measured = {}
+    for entry in entries:
+        name, _, path = entry.partition("=")
+        if not path:
+            raise InputError(f"--insertion {entry}: expected PARTITION=REPORT")
+        level, delay, registers = read_insertion(path)
+        if level != name:
+            raise InputError(f"{path}: measures {level}, not {name}")
+        measured[name] = (delay, registers)
+    for name in measured:
+        if name not in targets:
+            raise InputError(f"{name} has a measured insertion delay but no row in the specification's table")
+    items = []
+    for name, target in targets.items():
+        if not entries:
+            items.append((name, f"target {target:g} ps; not measured before routing", None))
+        elif name not in measured:
+            raise InputError(f"no insertion delay measured for {name}, which the specification's table names")
+        else:
+            delay, registers = measured[name]
+            items.append((name, f"{delay:.1f} ps over {registers} registers (target {target:g} ps)", delay <= target))
+    return items
+
+
 def percent(value):
     return f"{100 * value:.1f}%"
 
@@ -132,6 +215,9 @@ def main():
     parser.add_argument("--top", required=True, help="the level that holds the partitions")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--constraints", required=True, help="folder of the SDC files")
+    parser.add_argument("--spec", required=True, help="the specification, whose section Insertion delay holds the targets")
+    parser.add_argument("--insertion", action="append", default=[], metavar="PARTITION=REPORT",
+                        help="a partition's insertion delay measured on its routed layout; none before routing")
     args = parser.parse_args()
 
     lines = []
@@ -221,6 +307,10 @@ def main():
              f"{ratio:.4f} ({top.width():.3f} by {top.height():.3f} um, target {ASPECT_RATIO} within "
              f"{percent(ASPECT_TOLERANCE)})",
              abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE)
+
+        # INSERTION DELAY
+        for name, figure, ok in insertion_items(args.spec, args.insertion):
+            item(name, "insertion delay, slow", figure, ok)
 
         # CLOCK-PATH SLEW
         # Measured only where a constraint limits it; this script has no way to read slews, so a
