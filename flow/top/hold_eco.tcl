@@ -37,6 +37,36 @@ foreach mode {func shift} {
 }
 set ::SIGNOFF_MODE func
 read_constraints $::env(FLOW_SDC)
+
+# OUTPUT HOLD WITHOUT COMMON-PATH CREDIT
+# The port budgets count from the register nearest the mean clock arrival. Here that is one of the
+# top's registers, whose clock path shares the register tree's upper levels with the registers that
+# drive the outputs, so an output's hold check gets credit for that shared path (reconvergence
+# pessimism removal). In flat timing it is a partition's register, whose branch leaves the top's
+# tree at the clk port, and the outputs get no such credit. The outputs are therefore repaired once
+# more with the credit switched off, every other endpoint held out of the pass.
+proc output_hold_pass {} {
+  global hold_margin
+  set held [all_registers -data_pins]
+  foreach block [get_cells -quiet -filter "is_macro == true" *] {
+    foreach pin [get_pins -quiet -of_objects $block -filter "direction == input"] {
+      if {![sta::is_clock $pin]} {
+        lappend held $pin
+      }
+    }
+  }
+  set_false_path -hold -to $held
+  set ::sta_crpr_enabled 0
+  puts "output hold without common-path credit, before:"
+  report_checks -path_delay min -group_path_count 5 -format end
+  hold_repair
+  puts "output hold without common-path credit, after:"
+  report_checks -path_delay min -group_path_count 5 -format end
+  set ::sta_crpr_enabled 1
+  unset_path_exceptions -hold -to $held
+}
+set hold_margin $output_hold_margin
+output_hold_pass
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

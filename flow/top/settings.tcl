@@ -155,10 +155,12 @@ set late_output_registers {u_pkt_stage3.*}
 set tree_estimate_layers average
 set hold_margin 5
 # On the routed database, hold is repaired 16 ps past zero, on parasitics extracted as sign-off
-# extracts them. The flat check counts the ports from a register near the mean of every register in
-# the block, which lay 12.1 ps before the top's own reference at SS, and the rest keeps the hold
-# slack of release 1.1 (5.7 ps at sign-off, 5.6 ps flat).
+# extracts them, which keeps the hold slack of release 1.1 at sign-off.
 set hold_eco_margin 16
+# The outputs are then repaired without credit for a shared clock path, as flat timing sees them
+# (flow/top/hold_eco.tcl), to this margin. The flat reference register's arrival differs from the
+# top's by a few ps.
+set output_hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
