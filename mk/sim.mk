@@ -15,12 +15,12 @@ cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --out tests/cases
 
 # The model's own checks, then a fresh generation that must equal the committed streams. The cases
-# of the top's IR check are written by hand and stay out of the comparison.
+# of the top's IR check and of the targets check are written by hand and stay out of the comparison.
 cases-check:
 	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest -q test_model
 	rm -rf $(BENCH_DIR)/cases
 	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --out $(BENCH_DIR)/cases
-	diff -r -x top_ir tests/cases $(BENCH_DIR)/cases
+	diff -r -x top_ir -x targets tests/cases $(BENCH_DIR)/cases
 
 # BENCH
 $(BENCH_BIN): $(BENCH_SOURCES)
