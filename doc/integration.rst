@@ -158,17 +158,18 @@ In release 1.1 the partitions' own trees are at 278 ps (lane) and 190 ps
 earlier than its own registers (specification, section Insertion delay). The chip sees only
 the top's figures above.
 
-Main, after release 1.1, holds a top rebuilt with far fewer hold cells,
-against the learner's later tree and with larger leaves in its own tree
-(records 13 and 14). Its registers see ``clk`` at 685.5 / 508.5 / 406.8 ps
-and ``ring_clk`` at 400.5 / 303.1 / 247.6 ps (SS / TT / FF), and the
-learner's own tree is at 234.2 ps. These are interface changes, which take
-effect with the next release: the chip's tree must follow the ``clk``
+Main, after release 1.1, holds a top rebuilt with far fewer hold cells and
+with larger leaves in its own tree (records 13 to 16), on a learner whose
+own tree is at 197.9 ps at the slow corner (record 16). Its registers see
+``clk`` at 684.3 / 506.9 / 405.4 ps and ``ring_clk`` at 394.8 / 301.5 /
+248.2 ps (SS / TT / FF). These are interface changes, which take effect
+with the next release: the chip's tree must follow the ``clk``
 figures, and the ring budgets of 1.6 ns leave room for the ring's.
 
 Both clocks were timed with a ``BUFx4_ASAP7_75t_L`` driving the pin. The
 register clock pins inside see at most 40.2 ps of slew at TT against the
-60 ps limit (sign-off of release 1.1, 20d7b79, record 12).
+60 ps limit (sign-off of release 1.1, 20d7b79, record 12; on main 43.1 ps,
+record 16).
 
 Resets
 ------

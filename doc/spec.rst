@@ -173,17 +173,23 @@ ports from y 7 to 129 um, so the lane's target is set by that branch.
    * - partition
      - target at the slow corner
      - after the tree, slow / fast
-     - timing view of the routed layout, slow / fast
+     - routed layout, slow / fast
    * - ``rrp_lane``
      - 290 ps
      - 285.7 / 166.6 ps
-     - 287.8 / 170.2 ps
+     - 277.6 / 161.5 ps
    * - ``rrp_learner``
      - 200 ps
-     - 193.8 / 115.1 ps
-     - 205.1 / 125.0 ps
+     - 200.8 / 119.1 ps
+     - 197.9 / 117.1 ps
 
-The figures are from the layouts of commit 1acff8e. The learner's target
+After the tree the figures are the flow's estimates. On the routed layout
+they are the mean arrival at the registers on extracted parasitics, which
+the project's targets check measures at the slow corner and holds to the
+target (``make check-targets CHECK_STAGE=final``), and which sign-off reads
+as the same figures. The lane's layout is that of commit 1acff8e, the
+learner's that of commit 9861cda, whose tree has six levels with leaves of
+up to 64 sinks. The learner's target
 stands as planned. The lane's planned 210 ps assumed a hand-placed trunk of
 double-width M5 with repeaters 115 um apart. Three attempts to get nearer
 were made and are described in the run record of this change. A trunk of
@@ -771,6 +777,13 @@ one delay buffer, about 9 ps at FF and 17 ps at SS, which the outputs gain
 and the hop from stage 2, a wire of about 200 um, gives up. The port skew
 check still has room for it (stage 3 within 25 ps of the mean at SS before
 the delay, against 50 ps).
+
+The delay covers stage 3 alone. On the top laid out against the six-level
+learner, other outputs missed flat hold at FF too (``res0_data[94]`` by
+3.24 ps, where the top's own timing credited it 27 ps). So the routed hold
+repair, after its pass in both modes, repairs the outputs once more with
+the credit switched off and every other endpoint held out of the pass, to
+a margin of 6 ps (record 16).
 
 .. list-table::
    :header-rows: 1

@@ -377,3 +377,20 @@ route, DRC in router markers. Area is the standard-cell area.
      - 50
      - 0
      - 5,066
+   * - 16
+     - 9861cda, 5db1f70
+     - ``rrp_learner``, ``rrp_learner_eco``, ``rrp_top``, ``rrp_top_eco``
+     - learner leaves of up to 64 sinks: 6 levels, 197.9 ps at SS against
+       200; the targets check holds each partition's insertion delay to the
+       specification's table (fails 234.2 ps, passes 197.9 ps); the top's
+       routed hold repair takes the outputs again without common-path
+       credit (flat output hold -3.24 ps before); whole runs with
+       ``--record``: learner and ECO learner SIGNOFF PASS, the top SIGNOFF
+       OPEN (28 pass, only ir, tool row), the ECO top SIGNOFF OPEN (29 pass, frozen 5 of 5, DRC and
+       LVS, only ir); flat timing 8 of 8
+     - +38.0 (top, sign-off)
+     - 0
+     - +13.6
+     - 43
+     - 0
+     - 5,124
