@@ -260,3 +260,4 @@ Own checks and hand-off
    * - CI (``.ci/run`` in a fresh clone, empty home)
      - failed at 5db1f70 in ``cases-check`` (the targets cases had no
        generated twin, mended in fedc1cb); passed at fedc1cb in 17 minutes
+       and at e1289cb (this record's documents) in 18 minutes
